@@ -240,6 +240,12 @@ the non-empty FIFOs into a two-entry output skid buffer, since ``m_cost_tready``
 comes from a count of the beats left in the job, so it marks the last beat to leave whichever tile it belongs to
 (DR14).
 
+The merge keeps its own copy of the job's height and stripe count, taken at ``job_start``, and starts its counters one
+cycle later. ``job_control`` sits in the south-west corner, and the placed top's worst paths ran from its geometry
+registers across the die into the FIFOs' row counters (WNS -41.9 ps, run record "Top: merge fenced east, first
+designed clock tree"). The delayed start costs nothing, because the FIFOs are empty when a job starts and the first
+result reaches them many cycles after the feed begins.
+
 Each compute period takes one credit in every active tile, and a credit returns to the feeder when a beat leaves that
 tile's FIFO. The loop, counted from the cycle in which the feeder starts a period to the first start that can use the
 returned credit, is:

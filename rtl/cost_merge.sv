@@ -22,6 +22,28 @@ module cost_merge
 
   localparam int OUTPUT_BITS = 144 + 26 + 1;    // tdata, tuser, tlast
 
+  // JOB GEOMETRY
+  // job_control sits at the far end of the die, so the merge keeps its own
+  // copy of the job's geometry, taken at job_start, and starts its counters
+  // one cycle later. No beat can reach a queue in that cycle: the queues are
+  // empty when a job starts, and the first result comes after the feed and
+  // the tiles' pipelines.
+  logic        merge_start;
+  logic [6:0]  merge_stripes;
+  logic [11:0] merge_height;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      merge_start <= 1'b0;
+    else
+      merge_start <= job_start;
+
+  always_ff @(posedge clk)
+    if (job_start) begin
+      merge_stripes <= job_stripes;
+      merge_height <= job_height;
+    end
+
   // TILE QUEUES
   logic [TILES-1:0]        pop;
   logic [TILES-1:0]        nonempty;
@@ -37,8 +59,8 @@ module cost_merge
       .clk        (clk),
       .rst_n      (rst_n),
       .scan_en    (scan_en),
-      .job_start  (job_start),
-      .job_height (job_height),
+      .job_start  (merge_start),
+      .job_height (merge_height),
       .res_sum    (res_sum[tile]),
       .res_valid  (res_valid[tile]),
       .res_last   (res_last[tile]),
@@ -110,13 +132,13 @@ module cost_merge
   logic [5:0]  stripes_left;
   logic [19:0] stripe_beats_less_one;
 
-  assign stripe_beats_less_one = {job_height, 8'd0} + {3'd0, job_height, 5'd0} - 20'd1;
+  assign stripe_beats_less_one = {merge_height, 8'd0} + {3'd0, merge_height, 5'd0} - 20'd1;
   assign select_last = stripe_beats_left == '0 && stripes_left == '0;
 
   always_ff @(posedge clk)
-    if (job_start) begin
+    if (merge_start) begin
       stripe_beats_left <= stripe_beats_less_one;
-      stripes_left <= 6'(job_stripes - 1'b1);
+      stripes_left <= 6'(merge_stripes - 1'b1);
     end else if (move) begin
       if (stripe_beats_left == '0) begin
         stripe_beats_left <= stripe_beats_less_one;
