@@ -29,9 +29,28 @@ signoff-tile: handoff-tile
 signoff-top: handoff-top signoff-tile
 	signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT)/$(TOP)
 
+# Each check runs even after another has failed, and the count of each closes the run.
+FLAT_OUT := build/flat
+OWN_CHECKS := \
+	"bash tests/xcheck/run.sh" \
+	"bash scripts/scan_shift.sh tile $(call results,$(TILE))/6_final.v" \
+	"bash scripts/scan_shift.sh top $(call results,$(TOP))/6_final.v $(call results,$(TILE))/6_final.v" \
+	"python3 scripts/slvt_share.py $(call results,$(TILE))/6_final.odb" \
+	"python3 scripts/slvt_share.py $(call results,$(TOP))/6_final.odb" \
+	"$(call floorplan_check,$(TILE),6_final.odb)" \
+	"$(call floorplan_check,$(TOP),6_final.odb)" \
+	$(foreach corner,slow fast,$(foreach mode,func shift,"bash scripts/flat_timing.sh --corner $(corner) --mode $(mode) \
+		--top-spef $(call results,$(TOP))/6_final.spef --tile-spef $(call results,$(TILE))/6_final.spef \
+		--out $(FLAT_OUT) $(FLAT_OUT)/$(TOP).v $(FLAT_OUT)/$(TILE).v"))
+
 own-checks: handoff
-	bash tests/xcheck/run.sh
-	python3 scripts/slvt_share.py $(call results,$(TILE))/6_final.odb
-	python3 scripts/slvt_share.py $(call results,$(TOP))/6_final.odb
-	$(call floorplan_check,$(TILE),6_final.odb)
-	$(call floorplan_check,$(TOP),6_final.odb)
+	bash scripts/flat_timing.sh netlist $(call results,$(TOP))/6_final.odb $(FLAT_OUT)/$(TOP).v
+	bash scripts/flat_timing.sh netlist $(call results,$(TILE))/6_final.odb $(FLAT_OUT)/$(TILE).v
+	@passed=0; failed=0; \
+	for check in $(OWN_CHECKS); do \
+	  echo "== $$check"; \
+	  if eval "$$check"; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "own check failed: $$check"; fi; \
+	done; \
+	echo "own checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
