@@ -21,15 +21,27 @@ proc clock_net {name} {
   return $net
 }
 
-# A buffer placed at (x, y) um, driven by the input net, driving a new net of its own name
+# A buffer placed at (x, y) um, driven by the input net. The buffer takes a suffix, because the SPEF reader reads a
+# net's internal nodes (name:1) as pins when an instance has the net's name.
 proc clock_buffer {name master x y input} {
-  set inst [odb::dbInst_create [ord::get_db_block] $master $name]
+  set inst [odb::dbInst_create [ord::get_db_block] $master ${name}_buffer]
   $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input
   set output [clock_net $name]
   [$inst findITerm Y] connect $output
   return $output
+}
+
+proc mean_location {iterms} {
+  set x 0.0
+  set y 0.0
+  foreach iterm $iterms {
+    lassign [centre [[$iterm getInst] getBBox]] pin_x pin_y
+    set x [expr {$x + $pin_x / [llength $iterms]}]
+    set y [expr {$y + $pin_y / [llength $iterms]}]
+  }
+  return [list $x $y]
 }
 
 # GEOMETRY
@@ -41,8 +53,12 @@ lassign [centre [[lindex [$clock_port getBPins] 0] getBBox]] pin_x pin_y
 
 set columns {}
 set channel_edges {}
+set tile_west {}
+set tile_east {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "corr_tile"} {
+    lappend tile_west [microns [[$inst getBBox] xMin]]
+    lappend tile_east [microns [[$inst getBBox] xMax]]
     lassign [centre [[$inst findITerm clk] getBBox]] x y
     lappend columns [format %.3f $x]
     lappend channel_edges $y
@@ -54,6 +70,8 @@ if {[llength $columns] != 4} {
 }
 set channel_y [expr {([tcl::mathfunc::min {*}$channel_edges] + [tcl::mathfunc::max {*}$channel_edges]) / 2}]
 set root_x [expr {([lindex $columns 0] + [lindex $columns 3]) / 2}]
+set tile_west [tcl::mathfunc::min {*}$tile_west]
+set tile_east [tcl::mathfunc::max {*}$tile_east]
 set trunk_x [expr {$pin_x + 2.0}]
 
 # SINKS
@@ -97,18 +115,17 @@ for {set stage 0} {$stage < $stages} {incr stage} {
   }
   set net [clock_buffer clock_trunk_$stage $trunk_master $x $y $net]
   lappend ::clock_trunk_nets $net
+  lappend trunk_stages [list $x $y $net]
 }
 
 # H-TREE
 # The root feeds one branch buffer for each half of the row, and each branch feeds the two taps of its half. Each
-# tap drives the facing clock pins of one north and one south tile. The top's registers hang on two local roots
-# beside the tap nearest to them, one for plain registers and one for clock gates, so that the gated trees can be
-# padded apart from the plain ones.
+# tap drives the facing clock pins of one north and one south tile.
 set root [clock_buffer clock_root $trunk_master $root_x $channel_y $net]
 lappend ::clock_trunk_nets $root
 
 set ::clock_taps {}
-set ::clock_local_roots {}
+set branch_nets {}
 foreach half {0 1} {
   set west [lindex $columns [expr {2 * $half}]]
   set east [lindex $columns [expr {2 * $half + 1}]]
@@ -117,12 +134,8 @@ foreach half {0 1} {
   foreach column [list [expr {2 * $half}] [expr {2 * $half + 1}]] x [list $west $east] {
     set tap [clock_buffer clock_tap_$column $trunk_master $x $channel_y $branch]
     lappend ::clock_taps clock_tap_$column
-    set registers [clock_buffer clock_registers_$column $trunk_master [expr {$x - 4.0}] [expr {$channel_y - 3.0}] $branch]
-    set gates [clock_buffer clock_gates_$column $trunk_master [expr {$x + 4.0}] [expr {$channel_y - 3.0}] $branch]
-    lappend ::clock_local_roots clock_registers_$column clock_gates_$column
     dict set tap_nets $column $tap
-    dict set register_nets $column $registers
-    dict set gate_nets $column $gates
+    dict set branch_nets $column $branch
   }
 }
 
@@ -140,11 +153,117 @@ proc nearest_column {iterm columns} {
 foreach iterm $tile_pins {
   $iterm connect [dict get $tap_nets [nearest_column $iterm $columns]]
 }
-foreach iterm $gate_pins {
-  $iterm connect [dict get $gate_nets [nearest_column $iterm $columns]]
+
+# REGIONS
+# The top's registers fall into three regions. The buffers and ports west of the tiles lie beside the trunk's north
+# leg, the merge lies east of the tiles, and the feed stages lie in the channel at each tile column. Each region has
+# local roots for plain registers and for clock gates, so that the gated trees can be padded apart from the plain
+# ones. The west region has a pair for each half of the row, and the merge, the farthest from the pin, one for each
+# quarter of its height to keep its trees shallow. The roots stand at the centre of their sinks.
+set east_bands 4
+set east_edges {}
+set east_heights [lsort -real [lmap iterm [concat $register_pins $gate_pins] {
+  lassign [centre [[$iterm getInst] getBBox]] x y
+  if {$x <= $tile_east} {
+    continue
+  }
+  set y
+}]]
+for {set band 1} {$band < $east_bands} {incr band} {
+  lappend east_edges [lindex $east_heights [expr {$band * [llength $east_heights] / $east_bands}]]
 }
+
+proc region_of {iterm} {
+  upvar tile_west tile_west tile_east tile_east columns columns channel_y channel_y east_edges east_edges
+  lassign [centre [[$iterm getInst] getBBox]] x y
+  if {$x < $tile_west} {
+    return [expr {$y >= $channel_y ? "west_north" : "west_south"}]
+  } elseif {$x > $tile_east} {
+    set band 0
+    foreach edge $east_edges {
+      if {$y >= $edge} {
+        incr band
+      }
+    }
+    return east_$band
+  }
+  return [nearest_column $iterm $columns]
+}
+
+set region_pins [dict create]
 foreach iterm $register_pins {
-  $iterm connect [dict get $register_nets [nearest_column $iterm $columns]]
+  dict lappend region_pins "registers [region_of $iterm]" $iterm
+}
+foreach iterm $gate_pins {
+  dict lappend region_pins "gates [region_of $iterm]" $iterm
+}
+
+# FEEDS
+# The west region hangs on one buffer fed from the trunk stage nearest the corner of the trunk, so that the trunk
+# carries one more load there. The first column's roots hang on it too, since their registers spread west into the
+# buffers' area and need a deep tree. The merge is the farthest region from the pin, so a line of its own leaves the
+# trunk ahead of the root and runs east along the channel, to arrive ahead of the H-tree. Its gate roots take the
+# line one stage early, because each gate has a tree of its own below it. The other channel roots hang on the branch
+# above their tap.
+set corner_stage [lindex [lsort -real -index 0 [lmap stage $trunk_stages {
+  lassign $stage x y net
+  list [expr {abs($x - $trunk_x) + abs($y - $channel_y)}] $net
+}]] 0 1]
+set west_pins {}
+dict for {key pins} $region_pins {
+  if {[string match *west* $key]} {
+    set west_pins [concat $west_pins $pins]
+  }
+}
+if {[llength $west_pins]} {
+  lassign [mean_location $west_pins] west_x west_y
+  set west_feed [clock_buffer clock_west $trunk_master $west_x $west_y $corner_stage]
+  lappend ::clock_trunk_nets $west_feed
+}
+
+set east_pins {}
+dict for {key pins} $region_pins {
+  if {[string match *east* $key]} {
+    set east_pins [concat $east_pins $pins]
+  }
+}
+if {[llength $east_pins]} {
+  lassign [mean_location $east_pins] east_x east_y
+  set east_feed [lindex $trunk_stages end 2]
+  set east_start [lindex $trunk_stages end 0]
+  set east_stages [expr {int(ceil(($east_x - $east_start) / $trunk_step))}]
+  for {set stage 1} {$stage <= $east_stages} {incr stage} {
+    set x [expr {$east_start + $stage * ($east_x - $east_start) / $east_stages}]
+    set east_gate_feed $east_feed
+    set east_feed [clock_buffer clock_east_$stage $trunk_master $x [expr {$channel_y + 3.0}] $east_feed]
+    lappend ::clock_trunk_nets $east_feed
+  }
+}
+
+set ::clock_local_roots {}
+set local_nets {}
+dict for {key pins} $region_pins {
+  lassign $key kind region
+  if {[string match west* $region] || $region eq "0"} {
+    set feed $west_feed
+  } elseif {[string match east* $region] && $kind eq "gates"} {
+    set feed $east_gate_feed
+  } elseif {[string match east* $region]} {
+    set feed $east_feed
+  } else {
+    set feed [dict get $branch_nets $region]
+  }
+  lassign [mean_location $pins] x y
+  set name clock_${kind}_$region
+  set net [clock_buffer $name $trunk_master $x $y $feed]
+  foreach iterm $pins {
+    $iterm connect $net
+  }
+  lappend ::clock_local_roots $name
+  if {$kind eq "registers"} {
+    lappend local_nets $name
+  }
+  puts "clock tree: $name at ([format %.1f $x], [format %.1f $y]) um, [llength $pins] sinks"
 }
 
 # CONFIGURATION CLOCK
@@ -172,12 +291,45 @@ foreach net $::clock_trunk_nets {
 }
 
 # LOCAL TREES
-# The tree builder works only below the local roots, the clock gates and cfg_clk. Given no list, it would buffer the
-# trunk again.
-set local_nets [lmap net [concat [dict values $register_nets] [dict values $gate_nets]] {$net getName}]
+# The tree builder works only below the register roots, the clock gates and cfg_clk. Given no list, it would buffer
+# the trunk again. A gate root drives its few dozen gates without a tree, since a gated register would otherwise sit
+# behind two trees in series.
+# GATED TREES
+# Every gate drives its registers without the tree builder, which gave a group of 48 registers within 60 um four
+# levels. The gate becomes a stronger one, and a gate with more than 64 registers drives one level of buffers, each
+# for a band of up to 32 registers.
+set gate_master [$db findMaster ICGx5_ASAP7_75t_SL]
+set band_master [$db findMaster BUFx12f_ASAP7_75t_SL]
+set band_buffers 0
 foreach iterm $gate_pins {
-  lappend local_nets [[[[$iterm getInst] findITerm GCLK] getNet] getName]
+  set inst [$iterm getInst]
+  $inst swapMaster $gate_master
+  set net [[$inst findITerm GCLK] getNet]
+  set sinks {}
+  foreach sink [$net getITerms] {
+    if {[$sink isInputSignal]} {
+      lappend sinks [list [lindex [centre [[$sink getInst] getBBox]] 1] $sink]
+    }
+  }
+  if {[llength $sinks] <= 64} {
+    continue
+  }
+  set sinks [lmap entry [lsort -real -index 0 $sinks] {lindex $entry 1}]
+  set bands [expr {int(ceil([llength $sinks] / 32.0))}]
+  for {set band 0} {$band < $bands} {incr band} {
+    set members [lrange $sinks [expr {$band * [llength $sinks] / $bands}] [expr {($band + 1) * [llength $sinks] / $bands - 1}]]
+    foreach sink $members {
+      $sink disconnect
+    }
+    lassign [mean_location $members] x y
+    set band_net [clock_buffer clock_band_$band_buffers $band_master $x $y $net]
+    foreach sink $members {
+      $sink connect $band_net
+    }
+    incr band_buffers
+  }
 }
+puts "clock tree: [llength $gate_pins] gates drive their registers without the tree builder, through $band_buffers band buffers"
 lappend local_nets [$config_net getName]
 # The names go over as one string, since their escaped brackets would otherwise gain braces.
 set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {[join $local_nets]}"

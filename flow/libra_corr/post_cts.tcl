@@ -78,7 +78,7 @@ foreach iterm $::sram_clock_pins {
   }
   set parent [[[[$best getFirstOutput] getInst] findITerm A] getNet]
   set name clock_sram_[llength $sram_buffers]
-  set buffer [odb::dbInst_create $block $sram_master $name]
+  set buffer [odb::dbInst_create $block $sram_master ${name}_buffer]
   $buffer setLocation [$pin xMin] [$pin yMin]
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $parent
@@ -150,7 +150,7 @@ foreach tap $::clock_taps {
       lappend pins $iterm
     }
   }
-  set input [[$block findInst $tap] findITerm A]
+  set input [[$block findInst ${tap}_buffer] findITerm A]
   dict set roots $tap [list $input [list [list $input $pins $tile_insertion]]]
 }
 foreach root [concat $::clock_local_roots clock_config_root] {
@@ -169,7 +169,7 @@ foreach root [concat $::clock_local_roots clock_config_root] {
       lappend units [list [$driver findITerm A] $registers 0.0]
     }
   }
-  dict set roots $root [list [[$block findInst $root] findITerm A] $units]
+  dict set roots $root [list [[$block findInst ${root}_buffer] findITerm A] $units]
 }
 foreach entry $sram_buffers {
   lassign $entry buffer iterm
@@ -192,6 +192,22 @@ dict for {root entry} $roots {
   }
 }
 
+dict for {root entry} $roots {
+  set means [lmap unit [lindex $entry 1] {mean_arrival {*}[lrange $unit 1 2]}]
+  puts "clock tree: $root before padding, [llength $means] units at [format %.1f [tcl::mathfunc::min {*}$means]] to [format %.1f [tcl::mathfunc::max {*}$means]] ps"
+}
+set latest {}
+dict for {root entry} $roots {
+  foreach unit [lindex $entry 1] {
+    lappend latest [list [mean_arrival {*}[lrange $unit 1 2]] [pin_name [lindex $unit 0]] [llength [lindex $unit 1]]]
+  }
+}
+foreach entry [lrange [lsort -real -decreasing -index 0 $latest] 0 9] {
+  lassign $entry mean pin count
+  puts "clock tree: late unit [format %.1f $mean] ps ahead of $pin, $count sinks"
+}
+puts "clock tree: tiles' mean [format %.1f $tile_mean] ps, target [format %.1f $target] ps"
+
 # The pads are of the tree's own SLVT flavour, so that they keep their share of the delay at the fast corner.
 set pad_master BUFx4_ASAP7_75t_SL
 set pad_count 0
@@ -200,7 +216,7 @@ proc pad {iterm master count} {
   lassign [$inst getLocation] x y
   for {set index 0} {$index < $count} {incr index} {
     insert_buffer -buffer_cell $master -load_pins [list [pin_name $iterm]] \
-      -location [list [microns $x] [microns [expr {$y + 270}]]] -buffer_name clock_pad -net_name clock_pad
+      -location [list [microns $x] [microns [expr {$y + 270}]]] -buffer_name clock_pad_buffer -net_name clock_pad
   }
 }
 
@@ -279,6 +295,11 @@ puts "clock tree: every register [format %.1f $earliest] to [format %.1f $latest
 foreach iterm $::sram_clock_pins {
   puts "clock tree: [pin_name $iterm] [format %.1f [arrival $iterm]] ps"
 }
+
+# SCAN ORDER
+# The chains were stitched by location before the tree existed. Each chain now takes its flops leaf by leaf, so that
+# few hops cross between differently padded leaves and need hold buffers in shift.
+source $::env(FLOW_DIR)/libra_corr/scan_reorder.tcl
 
 # TIMING REPAIR
 # The port budgets count from the mean clock arrival, so the SDC is read again now that the tree exists.
