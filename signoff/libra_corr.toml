@@ -2,6 +2,9 @@ include = "signoff/libra_corr.limits.toml"
 design = "design.json"
 related_clocks = [["clk", "cfg_clk"]]
 
+# The top holds eight tiles and six SRAMs, and its deck checks take several times a block's.
+patience = 3
+
 # The tile's views, from its own flow
 [vars]
 tile_views = "build/corr_tile/results/asap7/corr_tile/base"

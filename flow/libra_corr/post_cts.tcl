@@ -311,10 +311,14 @@ estimate_parasitics -placement
 # more than the resizer's default share of the design.
 repair_timing_helper -max_buffer_percent 50
 
-# SHIFT HOLD REPAIR
-# The chains are repaired for hold under the shift mode's constraints, and the functional SDC is then read again.
+# SHIFT REPAIR
+# The functional SDC holds scan_en constant, so neither its fanout nor the chains' hold is repaired above. Both are
+# repaired under the shift mode's constraints, and the functional SDC is then read again.
 source $::env(FLOW_DIR)/common/shift_mode.tcl
 read_shift_sdc $::env(SHIFT_SDC)
+estimate_parasitics -placement
+repair_design_helper
+detailed_placement -max_displacement {2000 400}
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 50 -verbose
 release_shift_sdc
