@@ -68,8 +68,12 @@ $(TILE_RESULTS)/4_cts.odb: $(TILE_RESULTS)/3_place.odb
 tile-route: tile-cts
 	$(call orfs,$(TILE)) route
 
+# The flow streams the GDS again at every call of its finish target, with a new date inside, so it is called only
+# when the routed database is newer than the GDS. Sign-off of the top compares the tile's GDS with the one that the
+# tile's own sign-off read.
 tile-final: tile-route
-	$(call orfs,$(TILE)) finish
+	if [ ! -f $(TILE_RESULTS)/6_final.gds ] || [ $(TILE_RESULTS)/5_route.odb -nt $(TILE_RESULTS)/6_final.gds ]; then \
+		$(call orfs,$(TILE)) finish; fi
 
 tile-gds: tile-final
 
@@ -124,7 +128,8 @@ top-route: top-cts
 
 # Fill, final report and the GDS, which needs the tile's own GDS
 top-final: top-route
-	$(call orfs,$(TOP)) finish
+	if [ ! -f $(TOP_RESULTS)/6_final.gds ] || [ $(TOP_RESULTS)/5_route.odb -nt $(TOP_RESULTS)/6_final.gds ] || \
+		[ $(TILE_RESULTS)/6_final.gds -nt $(TOP_RESULTS)/6_final.gds ]; then $(call orfs,$(TOP)) finish; fi
 
 top-gds: top-final
 

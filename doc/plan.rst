@@ -425,9 +425,24 @@ Clock tree
 
 A trunk of placed buffers runs from the ``clk`` pin north to the channel and east to a root at its centre. An H-tree
 reaches four taps, one per tile column, and each tap drives the facing clock pins of the north and south tiles. Trunk and
-H-tree route on M7 and M6 at double width and spacing. Top registers hang on local trees from the nearest tap, and the
-SRAM clock pins join the register tree. The tile's own tree is capped at 150 ps of insertion, with its clock gates near
-the root.
+H-tree route on M7 and M6 at double width and spacing. The tile's own tree is capped at 150 ps of insertion, with its
+clock gates near the root.
+
+The top's registers hang on local roots by region, each region with one root for plain registers and one for clock
+gates:
+
+- West of the tiles and at the first tile column: one buffer off the trunk stage nearest its corner. The registers
+  there spread over 150 x 180 um and need a deep tree, so they start early and are padded.
+- The merge in the east strip: a line of its own leaves the trunk one stage ahead of the root and runs east along the
+  channel, with four pairs of roots along the strip. The strip is the farthest point from the pin.
+- The feed stages beside each other tile column: the branch above that column's tap.
+
+Every clock gate is an ICGx5 and drives its registers itself, through one level of band buffers of up to 32 registers
+where it has more than 64. The flow's tree builder gave each group of 48 merge registers, which lie within 60 um, four
+levels. Each plain root gets a tree from the tree builder. Pads of BUFx4 are then placed ahead of each gate and each
+leaf buffer to bring every group to the mean arrival of the tiles' registers or the latest group, whichever is later,
+and the SRAM clock pins hang on the register tree 60 ps ahead of their neighbours, which covers the SRAMs' input hold.
+Scan chains are then ordered leaf by leaf (Scan below).
 
 The insertion budget is 30 ps for the port driver plus 1.05 x (275 ps for the 600 um to the farthest tile pin + 150 ps in
 the tile), about 475 ps against the specification's 595 ps, with skew under 100 ps across every core register (DR10).
@@ -456,7 +471,8 @@ flow maps plain flops. Clock gates are ``clock_gate`` wrappers whose test enable
 The top stitches the tile chains and its own flops into 33 chains of at most 2,500 flops: chains 0 to 31 on ``clk``,
 each through one tile chain, and chain 32 for the ``cfg_clk`` flops, so that no lockup latch is needed. The tile's
 four chains hold 1,090 or 1,091 flops, and each top chain about 1,520. Chains are ordered by location after global
-placement. The shift mode needs its own repair after the tree: ``scan_en`` is held at 0 in the functional SDC, so only
+placement. At the top, each chain is ordered again after the clock tree, leaf by leaf, with its ten flops at each end
+kept near the scan pins, so that few hops cross between differently padded leaves. The shift mode needs its own repair after the tree: ``scan_en`` is held at 0 in the functional SDC, so only
 a repair under the shift constraints buffers it and fixes hold on the chains. Scan ports are
 declared in the RTL with outputs tied low, so that the tile's LEF, Liberty and RTL agree.
 
