@@ -260,9 +260,7 @@ dict for {key pins} $region_pins {
     $iterm connect $net
   }
   lappend ::clock_local_roots $name
-  if {$kind eq "registers"} {
-    lappend local_nets $name
-  }
+  lappend local_nets $name
   puts "clock tree: $name at ([format %.1f $x], [format %.1f $y]) um, [llength $pins] sinks"
 }
 
@@ -291,16 +289,52 @@ foreach net $::clock_trunk_nets {
 }
 
 # LOCAL TREES
-# The tree builder works only below the register roots, the clock gates and cfg_clk. Given no list, it would buffer
-# the trunk again. A gate root drives its few dozen gates without a tree, since a gated register would otherwise sit
-# behind two trees in series.
+# The tree builder works only below the local roots and cfg_clk. Given no list, it would buffer the trunk again.
 # GATED TREES
-# Every gate drives its registers without the tree builder, which gave a group of 48 registers within 60 um four
-# levels. The gate becomes a stronger one, and a gate with more than 64 registers drives one level of buffers, each
-# for a band of up to 32 registers.
+# Each gate becomes an ICGx5 and drives its registers through a tree of its own: the registers are split four ways
+# along the longer side of their box until a group holds at most 16, and each group gets a buffer at its centre. The
+# tree builder gave a group of 48 registers within 60 um four levels, where this gives one. Driven directly, such a
+# group's leaf wires skewed it by up to 47 ps at global route.
 set gate_master [$db findMaster ICGx5_ASAP7_75t_SL]
-set band_master [$db findMaster BUFx12f_ASAP7_75t_SL]
-set band_buffers 0
+set group_master [$db findMaster BUFx12f_ASAP7_75t_SL]
+set group_buffers 0
+
+proc split_sinks {sinks} {
+  set xs [lmap sink $sinks {lindex [centre [[$sink getInst] getBBox]] 0}]
+  set ys [lmap sink $sinks {lindex [centre [[$sink getInst] getBBox]] 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set keyed [lsort -real -index 0 [lmap sink $sinks {list [lindex [centre [[$sink getInst] getBBox]] $axis] $sink}]]
+  set sorted [lmap entry $keyed {lindex $entry 1}]
+  set parts {}
+  for {set part 0} {$part < 4} {incr part} {
+    set members [lrange $sorted [expr {$part * [llength $sorted] / 4}] [expr {($part + 1) * [llength $sorted] / 4 - 1}]]
+    if {[llength $members]} {
+      lappend parts $members
+    }
+  }
+  return $parts
+}
+
+proc build_group {net sinks master} {
+  upvar group_buffers group_buffers
+  if {[llength $sinks] <= 16} {
+    return
+  }
+  foreach part [split_sinks $sinks] {
+    foreach sink $part {
+      $sink disconnect
+    }
+    lassign [mean_location $part] x y
+    set part_net [clock_buffer clock_group_$group_buffers $master $x $y $net]
+    incr group_buffers
+    foreach sink $part {
+      $sink connect $part_net
+    }
+    build_group $part_net $part $master
+  }
+}
+
 foreach iterm $gate_pins {
   set inst [$iterm getInst]
   $inst swapMaster $gate_master
@@ -308,28 +342,12 @@ foreach iterm $gate_pins {
   set sinks {}
   foreach sink [$net getITerms] {
     if {[$sink isInputSignal]} {
-      lappend sinks [list [lindex [centre [[$sink getInst] getBBox]] 1] $sink]
+      lappend sinks $sink
     }
   }
-  if {[llength $sinks] <= 64} {
-    continue
-  }
-  set sinks [lmap entry [lsort -real -index 0 $sinks] {lindex $entry 1}]
-  set bands [expr {int(ceil([llength $sinks] / 32.0))}]
-  for {set band 0} {$band < $bands} {incr band} {
-    set members [lrange $sinks [expr {$band * [llength $sinks] / $bands}] [expr {($band + 1) * [llength $sinks] / $bands - 1}]]
-    foreach sink $members {
-      $sink disconnect
-    }
-    lassign [mean_location $members] x y
-    set band_net [clock_buffer clock_band_$band_buffers $band_master $x $y $net]
-    foreach sink $members {
-      $sink connect $band_net
-    }
-    incr band_buffers
-  }
+  build_group $net $sinks $group_master
 }
-puts "clock tree: [llength $gate_pins] gates drive their registers without the tree builder, through $band_buffers band buffers"
+puts "clock tree: [llength $gate_pins] gates drive their registers through $group_buffers group buffers"
 lappend local_nets [$config_net getName]
 # The names go over as one string, since their escaped brackets would otherwise gain braces.
 set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {[join $local_nets]}"
