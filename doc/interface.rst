@@ -274,7 +274,8 @@ The registers sit on ``cfg_clk``. Reads of unused bits return 0.
      - 0x4C430100
      - block identifier
 
-Writes honour ``s_axil_wstrb`` byte by byte. An address that is not listed, including any address whose bits 1:0 are not
+Writes honour ``s_axil_wstrb`` byte by byte. No register field reaches above bit 11, so write data bits 31:12 and
+strobes 3:2 are ignored, and read data bits that are zero in every register, ID included, are tied low. An address that is not listed, including any address whose bits 1:0 are not
 zero, is unmapped: a write there changes nothing, a read returns 0, and both answer SLVERR. Mapped addresses answer
 OKAY.
 

@@ -11,8 +11,9 @@ view.load_layout(gds_file, True)
 view.load_layer_props(layer_properties)
 view.max_hier()
 
-# Only the drawn routing layers show, the layer properties naming each one as "19 / 0 M1 drawing".
-shown = {f"M{index}" for index in range(2, 10)}
+# Only the drawn signal routing layers show, the layer properties naming each one as "19 / 0 M1 drawing". The M8 and
+# M9 mesh would cover the rest.
+shown = {f"M{index}" for index in range(2, 8)}
 for entry in view.each_layer():
     words = entry.name.split()
     entry.visible = "drawing" in words and bool(shown & set(words))
