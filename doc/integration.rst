@@ -21,7 +21,9 @@ Clocks and resets
 - ``clk`` (1.0 GHz) and ``cfg_clk`` (500 MHz) must come from one generator with rising edges aligned. Every crossing
   inside is a timed path, so the two must not be made asynchronous by the SoC.
 - The core-clock insertion target is at most 595 ps from the ``clk`` pin to every register, to balance with the warp
-  engine and the flow-update block, with at most 100 ps of skew.
+  engine and the flow-update block, with at most 100 ps of skew. The routed block's flat figures are 497 to 589 ps at
+  SS and 357 to 410 ps at FF over every ``clk`` register, SRAM clock pins 499 to 513 ps at SS, and ``cfg_clk``
+  registers 544 to 545 ps at SS (run record "Top: merge geometry registered, clock tree by region, first route").
 - Both resets are synchronous and active low. ``rst_n`` must stay low for at least 16 ``clk`` cycles and ``cfg_rst_n``
   for at least 4 ``cfg_clk`` cycles. The AXI4-Lite port stays closed for 9 or 10 ``clk`` cycles after ``rst_n`` rises.
 

@@ -118,3 +118,36 @@ tile's database of that time, so they are estimates until the tile is routed.
      - not run
      - 10,152
      - ``04_top_fence_and_tree.rst``
+   * - geometry registered in the merge
+     - top
+     - 8969139
+     - placement
+     - 0 (+95.3)
+     - 0
+     - not read
+     - not run
+     - not run
+     - not read
+     - ``05_top_clock_by_region.rst``
+   * - tree by region, gates driving directly
+     - top
+     - d549cd9
+     - global route, stopped in hold repair
+     - not read
+     - not read
+     - -24.7 at global route, not converging
+     - 0
+     - not run
+     - not read
+     - ``05_top_clock_by_region.rst``
+   * - tree by region, gates with own trees
+     - top
+     - f98fdda
+     - GDS, sign-off @VERDICT@
+     - -24.2
+     - -46.4
+     - -12.0 at SS, -5.2 at FF
+     - 0
+     - 40 (M6.W.3, M7.W.3)
+     - 8,896
+     - ``05_top_clock_by_region.rst``
