@@ -11,43 +11,65 @@ slow corner (SS, 0.63 V, 100 C, OCV).
 
 The picture shows the placed top: the SRAM column in the west, the eight tiles in two rows facing the central channel,
 the feeder (green) at the channel's west end and beside each tile column, and the cost merge (red) in the east strip.
+The routed top is in `runs/libra_corr_routed.png`.
 
 ## Status
 
-**Not signed off.** The tile is routed, streamed to GDS and passes its own sign-off (SIGNOFF PASS). The top is
-placed with its cost merge in the east strip and its first designed clock tree, but it is not routed yet, so it has no
-GDS and no sign-off run. The RTL is not frozen yet. Figures below come from commit `264a51a` or earlier and name
-the run that made them (records in `runs/`). Open items, with their figures, are in `signoff/pending`.
+**Not signed off.** Both levels are routed and streamed to GDS, and `make signoff` runs the sign-off command on each
+and then the project's own checks. The tile passes its sign-off (SIGNOFF PASS). The top does not: its open items are
+listed with their figures in `signoff/pending`, so its verdict is SIGNOFF OPEN at best. The RTL is frozen at commit
+`8969139`. The top's figures below come from its layout built at commit `f98fdda` and signed off at commit `8341585`,
+the tile's from its layout of commit `eaf02a6` signed off again at `d549cd9`, and each row names the run that made it
+(records in `runs/`).
 
 | target | specification | measured | run |
 |---|---|---|---|
 | band time | at most 5,760 cycles | 2,880 cycles (`PRODUCTS` = 4) | bench `test=workload` |
 | feed latency | at most 5 cycles | 5 cycles, asserted in every bench run | bench, all runs |
-| tile cells | 48,000 planned, 72,000 in synthesis | 36,531 after synthesis | first synthesis |
-| top own cells | 26,000 planned, 39,000 in synthesis | 36,411 after synthesis | first synthesis |
+| tile cells | 48,000 planned, 72,000 in synthesis | 36,531 after synthesis | tile sign-off |
+| top own cells | 26,000 planned, 39,000 in synthesis | 36,495 after synthesis | top sign-off |
 | setup at SS, 1.0 GHz, tile | slack at least 0 | +50.3 ps, routed and extracted | tile sign-off |
 | hold at FF, tile | slack at least 0 | +7.9 ps, routed and extracted | tile sign-off |
-| setup at SS, 1.0 GHz, top | slack at least 0 | -41.9 ps placed with ideal clocks, merge fenced east (+97.0 ps before the fence, commit 6ecd78d); -160.9 ps flat after the first tree, placement parasitics | fenced placement, flat timing |
-| hold at FF, top | slack at least 0 | -407 ps flat on the cfg_clk to clk crossing after the first tree, before hold repair | flat timing |
-| timing flat across tiles | met | not met yet (above); accumulate loops +274.2 ps at SS in every tile | flat timing |
+| setup at SS, 1.0 GHz, top | slack at least 0 | -24.2 ps at 2 endpoints, routed and extracted (the tiles by their views); flat across both levels the same | top sign-off, flat timing |
+| hold, top | slack at least 0 | -12.0 ps at SS (7 endpoints), -5.2 ps at FF (12 endpoints), all scan hops or a scan input | top sign-off |
+| timing flat across tiles | met | setup -24.2 ps and hold -12.0 ps at SS, hold -4.6 ps at FF; accumulate loops +274.2 ps at SS in every tile | flat timing |
+| core-clock insertion, skew | at most 595 ps, 100 ps | flat over all 48,588 clk registers: 497.1 to 589.1 ps, skew 92.0 ps at SS; 357.2 to 410.2 ps, skew 53.0 ps at FF | flat timing |
+| slew | at most 320 ps | 32 pins over at SS, worst 500 ps (two feeder registers) | top sign-off |
+| SLVT share | at most 35% a level | tile 20.8%, top 8.5%, routed | `scripts/slvt_share.py` |
+| DRC | no class of error beyond a stock block's | tile clean; top 40 markers in two width rules | sign-off |
+| static IR drop | at most 3% (top 2.0%, tile 1.0%) | tile 0.52%; top 15.1% on VDD and 6.0% on VSS at single rows, 2.4 mV on average | sign-off |
+| scan chains | every chain shifts | tile 4 of 4, top 33 of 33 in the final netlists | `scripts/scan_shift.sh` |
 | setup and hold uncertainty | 30 ps and 8 ps | in both levels' SDCs | sign-off |
-| port budgets | warp 400 ps, frame-1 450 ps, cost 400 ps, AXI4-Lite 1.0 ns | in the SDC, counted from the mean clock arrival | sign-off early check |
-| core-clock insertion, skew | at most 595 ps, 100 ps | tile alone 113 to 145 ps, skew 29 ps; flat 800 to 1,110 ps, skew 310 ps on the top's first tree | tile sign-off, flat timing |
-| SLVT share | at most 35% a level | tile 20.8% routed, top 5.5% placed and 9.9% after the tree | `scripts/slvt_share.py` |
+| port budgets | warp 400 ps, frame-1 450 ps, cost 400 ps, AXI4-Lite 1.0 ns | in the SDC, counted from the mean clock arrival | sign-off |
 | tile utilization | 60% | 57.5% routed | tile sign-off |
 | channels between tiles | at most 10 um | 9.984 um | floorplan check |
-| static IR drop | at most 3% (top 2.0%, tile 1.0%) | tile 0.52%; top not measured | tile sign-off |
 
-Known weaknesses, besides the pending rows:
+The RTL was frozen at commit `8969139`, after the last change that a report called for (the merge's own copy of the
+job geometry, from the fenced placement's worst paths). Any later RTL change needs a reason from a report, a review or
+a failing test.
 
-- The top's placed clock buffers give their output nets their own names, which the SPEF reader then misreads, so the
-  top's clock nets lose their parasitics until the nets are renamed as in the tile's tree.
+Open at the top, each in `signoff/pending` with its figure:
+
+- Timing: a few setup, hold and slew misses remain after routing. A repair on the extracted database matched
+  sign-off's figures but its detailed routing did not converge in the time given, so it is not in the flow
+  (`runs/05_top_clock_by_region.rst`).
+- Static IR drop: 15.1% on VDD and 6.0% on VSS at a few rows in the central channel and the SRAM column, against 2.0%,
+  with an average of 2.4 mV. The top's grid needs more straps or vias where those rows are.
+- DRC: 40 markers of M6.W.3 and M7.W.3 on the clock trunk and the merge's feed line, whose non-default rule is twice
+  the layers' minimum width, an even multiple that the deck forbids. The rule needs an odd multiple and a new route.
+- Equivalence of the tiles' scan inputs: the RTL ties them low and the stitching drives them from the chains.
+  `[[inserted]]` names only ports, so sign-off cannot be told (a `tool:` row); the scan shift simulation shows every
+  tile chain on its top chain, and every other point is proved.
+- RTL against the final netlist: 12 of 13,787 registers, all per-tile row and stripe counters of the merge, are
+  undecided while the tiles' scan inputs differ.
+
+Known weaknesses:
+
 - The tile's 150 ps insertion cap of the plan holds without the 5% derate (144.6 ps) and is 1.8 ps over with it.
-- The top's 15,520 hold buffers after its tree come mostly from scan hops, because chains are stitched before the tree
-  in location order rather than in clock-leaf order.
-- The scan shift simulation through every chain of the final netlists is not written yet.
-- The top's worst placed paths carry the job's geometry from `job_control` across the die to the merge's counters.
-  Registering it inside the merge at `job_start` would remove them (an RTL change, not made).
+- The flow's stage reports after the top's tree use the platform's clock wire estimate (51 ohm/um), which puts each
+  150 um trunk stage at about 100 ps, so they show a WNS near -375 ps that the routed design does not have. The tree
+  itself is balanced with an M6 estimate.
+- The top has about 7,900 hold buffers from its tree step, most on scan hops that functional timing also checks.
 - `warp_in` and `frame1_in` are two copies of one stream input that differ only in the row length, where one
   module with a parameter would serve.
 
@@ -61,10 +83,11 @@ which judges everything the flow builds), OpenROAD-flow-scripts in `$FLOW_HOME`,
 |---|---|
 | `make ci` | the landing checks, as `.ci/run` calls them: sign-off of the sources, bench, coverage and mutants, the model's test, the four-state reset check, the tile through global placement and the top through floorplan with their flow and floorplan checks, and sign-off's early checks of both levels |
 | `bash tb/run_bench.sh` | the testbench's runs on the RTL |
-| `make tile-final`, `make top-place` | the tile to GDS, the top through placement |
+| `make tile-final`, `make top-final` | each level to GDS |
 | `make tile-signoff` | the tile's full sign-off |
-| `make handoff`, `make signoff` | the hand-off views, and every level to GDS with sign-off and the own checks (the top's part does not complete yet) |
-| `scripts/flat_timing.sh` | flat timing of both levels, with the accumulate-loop report |
+| `make handoff`, `make signoff` | the hand-off views, and every level to GDS with sign-off and the own checks (`make own-checks` runs the latter alone) |
+| `scripts/flat_timing.sh` | flat timing of both levels, with clock insertion and skew and the accumulate-loop report |
+| `scripts/scan_shift.sh` | scan shift simulation through every chain of a level's final netlist |
 | `make tile-image`, `make top-image` | layout pictures of the placed levels |
 
 The test command is `make ci`.
