@@ -149,3 +149,37 @@ routed SPEF read back and the functional SDC read again, its timing matched sign
 at SS). Two resizes fixed setup, 11 buffers fixed slew, and 831 hold buffers went in at a 10 ps margin, but detailed
 routing around them restarted with over 400,000 violations at 20% of its first pass, so it was stopped and nothing
 of it is in the layout.
+
+Sign-off
+--------
+
+``signoff run signoff/libra_corr.toml`` on this layout, first with ``--record`` and the old pending rows, then again
+with the rows brought up to date, which gave SIGNOFF OPEN (24 passed, 6 open). Checks that pass: lock, size, design, bench, coverage, mutants, structure (with the
+register file's tied and unread bits listed), crossings, gate simulation, placement, macros, grid, parasitics,
+corners, routing, power (177.3 mW, each tile at its own run's 13.3 mW), LVS by tracing, exceptions, clocks,
+constraints, SDC, levels, goals, record. Open, each a pending row:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+     - cause
+   * - slack
+     - setup -24.2 ps (2 endpoints), hold -12.0 ps at SS, -5.2 ps at FF
+     - left after global route's repair; the repair on the extracted database was not routed
+   * - electrical
+     - 32 pins over 320 ps at SS, worst 500 ps
+     - the same
+   * - ir
+     - 15.1% on VDD, 6.0% on VSS, 2.4 mV on average
+     - single rows in the central channel (worst at a clock buffer at 601, 155 um) and around the SRAM column
+   * - drc
+     - 36 markers of M6.W.3, 4 of M7.W.3
+     - the trunk's non-default rule is 0.064 um wide, an even multiple of the minimum width
+   * - equiv, rtl
+     - 32 tile scan inputs differ; 12 merge counters undecided
+     - the chains drive the tiles' scan inputs, which the RTL ties low
+
+The static drop is the largest miss. The average drop is small, so the grid reaches most cells, and the worst points
+are a few rows whose rails meet few strap vias.

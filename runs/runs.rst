@@ -143,7 +143,7 @@ tile's database of that time, so they are estimates until the tile is routed.
    * - tree by region, gates with own trees
      - top
      - f98fdda
-     - GDS, sign-off @VERDICT@
+     - GDS, sign-off OPEN
      - -24.2
      - -46.4
      - -12.0 at SS, -5.2 at FF

@@ -17,7 +17,8 @@ The routed top is in `runs/libra_corr_routed.png`.
 
 **Not signed off.** Both levels are routed and streamed to GDS, and `make signoff` runs the sign-off command on each
 and then the project's own checks. The tile passes its sign-off (SIGNOFF PASS). The top does not: its open items are
-listed with their figures in `signoff/pending`, so its verdict is SIGNOFF OPEN at best. The RTL is frozen at commit
+listed with their figures in `signoff/pending`, and its full run gives SIGNOFF OPEN (24 checks passed, 6 open:
+slack, electrical, IR drop, DRC, equivalence and RTL comparison). CI passes at commit `3819a4f`. The RTL is frozen at commit
 `8969139`. The top's figures below come from its layout built at commit `f98fdda` and signed off at commit `8341585`,
 the tile's from its layout of commit `eaf02a6` signed off again at `d549cd9`, and each row names the run that made it
 (records in `runs/`).
