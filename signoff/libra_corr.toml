@@ -40,16 +40,16 @@ names = ["s_axil_wdata[12]", "s_axil_wdata[13]", "s_axil_wdata[14]", "s_axil_wda
 reason = "write data above the widest 12-bit field and its byte strobes are ignored, as the interface note states (Register file)"
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "tile*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after floorplan and the chains are stitched by location"
+reason = "scan flops are swapped in after floorplan and the chains are stitched by location; the tiles' scan inputs, tied low in the RTL, are driven by the top's chains, and a tile reads them only while scan_en is high"
 
 # The SoC feeds the M9 mesh from bumps on a 50 um grid for each rail, the VSS grid offset from the VDD one by half a
 # pitch. Each point lies on the rail's own M9 strap nearest its bump, as make top-bumps lists them.
 [power]
 sources.VDD = [["M9", 25.756, 26.080], ["M9", 25.756, 76.080], ["M9", 25.756, 126.080], ["M9", 25.756, 176.080], ["M9", 25.756, 226.080], ["M9", 25.756, 276.080], ["M9", 25.756, 326.080], ["M9", 75.756, 26.080], ["M9", 75.756, 76.080], ["M9", 75.756, 126.080], ["M9", 75.756, 176.080], ["M9", 75.756, 226.080], ["M9", 75.756, 276.080], ["M9", 75.756, 326.080], ["M9", 125.756, 26.080], ["M9", 125.756, 76.080], ["M9", 125.756, 126.080], ["M9", 125.756, 176.080], ["M9", 125.756, 226.080], ["M9", 125.756, 276.080], ["M9", 125.756, 326.080], ["M9", 175.756, 26.080], ["M9", 175.756, 76.080], ["M9", 175.756, 126.080], ["M9", 175.756, 176.080], ["M9", 175.756, 226.080], ["M9", 175.756, 276.080], ["M9", 175.756, 326.080], ["M9", 225.756, 26.080], ["M9", 225.756, 76.080], ["M9", 225.756, 126.080], ["M9", 225.756, 176.080], ["M9", 225.756, 226.080], ["M9", 225.756, 276.080], ["M9", 225.756, 326.080], ["M9", 275.756, 26.080], ["M9", 275.756, 76.080], ["M9", 275.756, 126.080], ["M9", 275.756, 176.080], ["M9", 275.756, 226.080], ["M9", 275.756, 276.080], ["M9", 275.756, 326.080], ["M9", 325.756, 26.080], ["M9", 325.756, 76.080], ["M9", 325.756, 126.080], ["M9", 325.756, 176.080], ["M9", 325.756, 226.080], ["M9", 325.756, 276.080], ["M9", 325.756, 326.080], ["M9", 375.756, 26.080], ["M9", 375.756, 76.080], ["M9", 375.756, 126.080], ["M9", 375.756, 176.080], ["M9", 375.756, 226.080], ["M9", 375.756, 276.080], ["M9", 375.756, 326.080], ["M9", 425.756, 26.080], ["M9", 425.756, 76.080], ["M9", 425.756, 126.080], ["M9", 425.756, 176.080], ["M9", 425.756, 226.080], ["M9", 425.756, 276.080], ["M9", 425.756, 326.080], ["M9", 475.756, 26.080], ["M9", 475.756, 76.080], ["M9", 475.756, 126.080], ["M9", 475.756, 176.080], ["M9", 475.756, 226.080], ["M9", 475.756, 276.080], ["M9", 475.756, 326.080], ["M9", 525.756, 26.080], ["M9", 525.756, 76.080], ["M9", 525.756, 126.080], ["M9", 525.756, 176.080], ["M9", 525.756, 226.080], ["M9", 525.756, 276.080], ["M9", 525.756, 326.080], ["M9", 575.756, 26.080], ["M9", 575.756, 76.080], ["M9", 575.756, 126.080], ["M9", 575.756, 176.080], ["M9", 575.756, 226.080], ["M9", 575.756, 276.080], ["M9", 575.756, 326.080], ["M9", 625.756, 26.080], ["M9", 625.756, 76.080], ["M9", 625.756, 126.080], ["M9", 625.756, 176.080], ["M9", 625.756, 226.080], ["M9", 625.756, 276.080], ["M9", 625.756, 326.080], ["M9", 675.756, 26.080], ["M9", 675.756, 76.080], ["M9", 675.756, 126.080], ["M9", 675.756, 176.080], ["M9", 675.756, 226.080], ["M9", 675.756, 276.080], ["M9", 675.756, 326.080]]
-sources.VSS = [["M9", 38.256, 51.080], ["M9", 38.256, 101.080], ["M9", 38.256, 151.080], ["M9", 38.256, 201.080], ["M9", 38.256, 251.080], ["M9", 38.256, 301.080], ["M9", 38.256, 351.080], ["M9", 88.256, 51.080], ["M9", 88.256, 101.080], ["M9", 88.256, 151.080], ["M9", 88.256, 201.080], ["M9", 88.256, 251.080], ["M9", 88.256, 301.080], ["M9", 88.256, 351.080], ["M9", 138.256, 51.080], ["M9", 138.256, 101.080], ["M9", 138.256, 151.080], ["M9", 138.256, 201.080], ["M9", 138.256, 251.080], ["M9", 138.256, 301.080], ["M9", 138.256, 351.080], ["M9", 188.256, 51.080], ["M9", 188.256, 101.080], ["M9", 188.256, 151.080], ["M9", 188.256, 201.080], ["M9", 188.256, 251.080], ["M9", 188.256, 301.080], ["M9", 188.256, 351.080], ["M9", 263.256, 51.080], ["M9", 263.256, 101.080], ["M9", 263.256, 151.080], ["M9", 263.256, 201.080], ["M9", 263.256, 251.080], ["M9", 263.256, 301.080], ["M9", 263.256, 351.080], ["M9", 288.256, 51.080], ["M9", 288.256, 101.080], ["M9", 288.256, 151.080], ["M9", 288.256, 201.080], ["M9", 288.256, 251.080], ["M9", 288.256, 301.080], ["M9", 288.256, 351.080], ["M9", 338.256, 51.080], ["M9", 338.256, 101.080], ["M9", 338.256, 151.080], ["M9", 338.256, 201.080], ["M9", 338.256, 251.080], ["M9", 338.256, 301.080], ["M9", 338.256, 351.080], ["M9", 388.256, 51.080], ["M9", 388.256, 101.080], ["M9", 388.256, 151.080], ["M9", 388.256, 201.080], ["M9", 388.256, 251.080], ["M9", 388.256, 301.080], ["M9", 388.256, 351.080], ["M9", 438.256, 51.080], ["M9", 438.256, 101.080], ["M9", 438.256, 151.080], ["M9", 438.256, 201.080], ["M9", 438.256, 251.080], ["M9", 438.256, 301.080], ["M9", 438.256, 351.080], ["M9", 488.256, 51.080], ["M9", 488.256, 101.080], ["M9", 488.256, 151.080], ["M9", 488.256, 201.080], ["M9", 488.256, 251.080], ["M9", 488.256, 301.080], ["M9", 488.256, 351.080], ["M9", 538.256, 51.080], ["M9", 538.256, 101.080], ["M9", 538.256, 151.080], ["M9", 538.256, 201.080], ["M9", 538.256, 251.080], ["M9", 538.256, 301.080], ["M9", 538.256, 351.080], ["M9", 588.256, 51.080], ["M9", 588.256, 101.080], ["M9", 588.256, 151.080], ["M9", 588.256, 201.080], ["M9", 588.256, 251.080], ["M9", 588.256, 301.080], ["M9", 588.256, 351.080], ["M9", 638.256, 51.080], ["M9", 638.256, 101.080], ["M9", 638.256, 151.080], ["M9", 638.256, 201.080], ["M9", 638.256, 251.080], ["M9", 638.256, 301.080], ["M9", 638.256, 351.080], ["M9", 688.256, 51.080], ["M9", 688.256, 101.080], ["M9", 688.256, 151.080], ["M9", 688.256, 201.080], ["M9", 688.256, 251.080], ["M9", 688.256, 301.080], ["M9", 688.256, 351.080]]
+sources.VSS = [["M9", 50.756, 51.080], ["M9", 50.756, 101.080], ["M9", 50.756, 151.080], ["M9", 50.756, 201.080], ["M9", 50.756, 251.080], ["M9", 50.756, 301.080], ["M9", 50.756, 351.080], ["M9", 100.756, 51.080], ["M9", 100.756, 101.080], ["M9", 100.756, 151.080], ["M9", 100.756, 201.080], ["M9", 100.756, 251.080], ["M9", 100.756, 301.080], ["M9", 100.756, 351.080], ["M9", 150.756, 51.080], ["M9", 150.756, 101.080], ["M9", 150.756, 151.080], ["M9", 150.756, 201.080], ["M9", 150.756, 251.080], ["M9", 150.756, 301.080], ["M9", 150.756, 351.080], ["M9", 200.756, 51.080], ["M9", 200.756, 101.080], ["M9", 200.756, 151.080], ["M9", 200.756, 201.080], ["M9", 200.756, 251.080], ["M9", 200.756, 301.080], ["M9", 200.756, 351.080], ["M9", 250.756, 51.080], ["M9", 250.756, 101.080], ["M9", 250.756, 151.080], ["M9", 250.756, 201.080], ["M9", 250.756, 251.080], ["M9", 250.756, 301.080], ["M9", 250.756, 351.080], ["M9", 300.756, 51.080], ["M9", 300.756, 101.080], ["M9", 300.756, 151.080], ["M9", 300.756, 201.080], ["M9", 300.756, 251.080], ["M9", 300.756, 301.080], ["M9", 300.756, 351.080], ["M9", 350.756, 51.080], ["M9", 350.756, 101.080], ["M9", 350.756, 151.080], ["M9", 350.756, 201.080], ["M9", 350.756, 251.080], ["M9", 350.756, 301.080], ["M9", 350.756, 351.080], ["M9", 400.756, 51.080], ["M9", 400.756, 101.080], ["M9", 400.756, 151.080], ["M9", 400.756, 201.080], ["M9", 400.756, 251.080], ["M9", 400.756, 301.080], ["M9", 400.756, 351.080], ["M9", 450.756, 51.080], ["M9", 450.756, 101.080], ["M9", 450.756, 151.080], ["M9", 450.756, 201.080], ["M9", 450.756, 251.080], ["M9", 450.756, 301.080], ["M9", 450.756, 351.080], ["M9", 500.756, 51.080], ["M9", 500.756, 101.080], ["M9", 500.756, 151.080], ["M9", 500.756, 201.080], ["M9", 500.756, 251.080], ["M9", 500.756, 301.080], ["M9", 500.756, 351.080], ["M9", 550.756, 51.080], ["M9", 550.756, 101.080], ["M9", 550.756, 151.080], ["M9", 550.756, 201.080], ["M9", 550.756, 251.080], ["M9", 550.756, 301.080], ["M9", 550.756, 351.080], ["M9", 600.756, 51.080], ["M9", 600.756, 101.080], ["M9", 600.756, 151.080], ["M9", 600.756, 201.080], ["M9", 600.756, 251.080], ["M9", 600.756, 301.080], ["M9", 600.756, 351.080], ["M9", 650.756, 51.080], ["M9", 650.756, 101.080], ["M9", 650.756, 151.080], ["M9", 650.756, 201.080], ["M9", 650.756, 251.080], ["M9", 650.756, 301.080], ["M9", 650.756, 351.080], ["M9", 700.756, 51.080], ["M9", 700.756, 101.080], ["M9", 700.756, 151.080], ["M9", 700.756, 201.080], ["M9", 700.756, 251.080], ["M9", 700.756, 301.080], ["M9", 700.756, 351.080]]
 
 [files]
 synth = "build/libra_corr/results/asap7/libra_corr/base/1_2_yosys.v"
