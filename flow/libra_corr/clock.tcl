@@ -279,10 +279,11 @@ foreach iterm $config_pins {
 }
 
 # NON-DEFAULT RULE
-# Trunk and H-tree are twice the width and spacing on M6 and M7, the layers that the global router keeps non-leaf
-# clock nets on.
+# Trunk and H-tree take twice the spacing on M6 and M7, the layers that the global router keeps non-leaf clock nets
+# on. Their width is three times the minimum, because the deck forbids a width of an even multiple there (M6.W.3 and
+# M7.W.3).
 create_ndr -name clock_trunk \
-  -width {M1:M3 0.018 M4:M5 0.024 M6:M7 0.064 M8:M9 0.04} \
+  -width {M1:M3 0.018 M4:M5 0.024 M6:M7 0.096 M8:M9 0.04} \
   -spacing {M1:M3 0.018 M4:M5 0.024 M6:M7 0.064 M8:M9 0.04}
 foreach net $::clock_trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
