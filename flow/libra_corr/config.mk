@@ -63,7 +63,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/libra_corr/post_cts.tcl
 export BLOCK_SDC = $(SDC_FILE)
 export SHIFT_SDC = $(FLOW_DIR)/libra_corr/shift.sdc
-export HOLD_SLACK_MARGIN = 10
+# Extraction after routing read setup 25 ps, hold 22 ps and slew up to 56% worse than the estimates of global routing
+# at a few endpoints, so repair keeps these margins.
+export SETUP_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 20
+export SLEW_MARGIN = 20
 
 # ROUTING
 # Non-leaf clock nets, the trunk and H-tree among them, stay on M6 and M7.
