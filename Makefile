@@ -6,7 +6,8 @@ PYTHON_EXE ?= python3
 # The platform sets DONT_USE_CELLS with '=', so the list is passed on the command line. DFFHQx4 has no scan twin.
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*
 
-orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# The flow's own steps run one at a time, also under make -j.
+orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	WORK_HOME=$(CURDIR)/build/$(1) \
 	NUM_CORES=$(NUM_CORES) \
@@ -35,6 +36,7 @@ floorplan_check = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/check_f
 
 TILE := corr_tile
 TOP := libra_corr
+TOP_RESULTS := $(call results,$(TOP))
 SIGNOFF_OUT := build/signoff
 
 # Stage that the top's views of the tile come from (3_place or 4_cts let the top start before the tile is routed)
@@ -108,7 +110,7 @@ tile-image: tile-place
 	$(call image,$(TILE))
 
 # TOP
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-gds top-check top-floorplan-check top-image \
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-eco top-final top-gds top-check top-floorplan-check top-image \
 	top-cts-image top-layout-image top-bumps
 
 top-synth: tile-views
@@ -126,8 +128,19 @@ top-cts: top-place
 top-route: top-cts
 	$(call orfs,$(TOP)) route
 
+# The repair on the routed and extracted database. Its result takes the place of the flow's routed database, which
+# the flow's finish reads. Extraction runs in a session of its own, because it drops the router's patches.
+top-eco: top-route
+	$(MAKE) --no-print-directory $(TOP_RESULTS)/5_4_eco.odb
+
+$(TOP_RESULTS)/5_4_eco.odb: $(TOP_RESULTS)/5_3_fillcell.odb flow/$(TOP)/eco.tcl flow/$(TOP)/eco_extract.tcl
+	rm -f $@
+	$(call orfs,$(TOP)) run RUN_SCRIPT=$(CURDIR)/flow/$(TOP)/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
+	$(call orfs,$(TOP)) run RUN_SCRIPT=$(CURDIR)/flow/$(TOP)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	cp $@ $(TOP_RESULTS)/5_route.odb
+
 # Fill, final report and the GDS, which needs the tile's own GDS
-top-final: top-route
+top-final: top-eco
 	if [ ! -f $(TOP_RESULTS)/6_final.gds ] || [ $(TOP_RESULTS)/5_route.odb -nt $(TOP_RESULTS)/6_final.gds ] || \
 		[ $(TILE_RESULTS)/6_final.gds -nt $(TOP_RESULTS)/6_final.gds ]; then $(call orfs,$(TOP)) finish; fi
 
@@ -158,8 +171,6 @@ top-layout-image: top-final
 # Sign-off of the sources and bench, the model's own test, the four-state reset check, the tile through global
 # placement and the top through floorplan, each held to its constraints, macros, supplies and floorplan rules, and
 # sign-off's early checks of both levels.
-TOP_RESULTS := $(call results,$(TOP))
-
 .PHONY: ci ci-function ci-model ci-xcheck ci-flow ci-top-flow ci-early
 
 CI_STEPS := ci-function ci-model ci-xcheck ci-flow ci-top-flow ci-early
