@@ -74,8 +74,8 @@ the plan as first written, and the plan now carries its fix. No requirement was 
    * - DR10
      - The clock insertion estimate is 546 ps (573 ps derated) against the 595 ps cap.
      - medium
-     - A double-width rule on the M7 and M6 trunk and H-tree, strong buffers, and a 150 ps cap on the tile's own tree,
-       for about 475 ps.
+     - A wide rule on the M7 and M6 trunk and H-tree (double spacing, three times the minimum width, since the deck
+       forbids even multiples), strong buffers, and a 150 ps cap on the tile's own tree, for about 475 ps.
      - insertion and skew script, flat, at SS and FF
    * - DR11
      - ``clk`` and ``cfg_clk`` share no tree path. At FF their trees differ by about 30 ps, and a short ``cfg_clk`` to

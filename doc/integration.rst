@@ -37,7 +37,8 @@ driver, and outputs with 4 fF (costs, ``s_warp_tready``) or 8 fF (the rest) of l
 Power
 -----
 
-The M9 mesh is fed from bumps on a 50 um pitch for each rail, VSS offset by half a pitch. The macro's share of the
+The M9 mesh is fed from bumps on a 50 um pitch for each rail, VSS offset by half a pitch. Each rail's M9 straps are
+1.8 um wide and 10 um apart, so that every bump of the grid lands on a strap of its own rail. The macro's share of the
 static IR drop is 2.0% of the supply for the top and 1.0% for each tile, counting 4 mW for each SRAM.
 
 Test

@@ -425,8 +425,9 @@ Clock tree
 
 A trunk of placed buffers runs from the ``clk`` pin north to the channel and east to a root at its centre. An H-tree
 reaches four taps, one per tile column, and each tap drives the facing clock pins of the north and south tiles. Trunk and
-H-tree route on M7 and M6 at double width and spacing. The tile's own tree is capped at 150 ps of insertion, with its
-clock gates near the root.
+H-tree route on M7 and M6 at double spacing and three times the minimum width, since the DRC deck forbids a width of an
+even multiple of the minimum on those layers. The tile's own tree is capped at 150 ps of insertion, with its clock gates
+near the root.
 
 The top's registers hang on local roots by region, each region with one root for plain registers and one for clock
 gates:
@@ -462,6 +463,12 @@ which are its block pins, and the top reaches them from M6. The top's M5 straps 
 feeds the M9 mesh from bumps on a 50 um pitch for each rail, and sign-off takes those sites as the sources. The
 specification's 3% static drop is shared as 2.0% for the top and 1.0% for the tile, since the drops add. Each SRAM counts
 4 mW.
+
+Signals stop at M7, so the M8 and M9 straps are 1.8 um wide and 10 um apart for each rail, with VSS 5 um from VDD.
+The VSS bumps stand 25 um east of the VDD bumps, so each bump lands on a strap of its own rail. The core's grid keeps
+0.5 um from the top and bottom edges of the tiles and SRAMs, so that the first row beside each macro still has its
+vias to M5. The first routed top had 1.6 um straps 25 um apart and a 2 um halo, and dropped 15.1% on VDD at the
+clock buffers in the channel's first row and 6.0% on VSS at the tiles.
 
 Scan
 ----
