@@ -129,7 +129,8 @@ top-route: top-cts
 	$(call orfs,$(TOP)) route
 
 # The repair on the routed and extracted database. Its result takes the place of the flow's routed database, which
-# the flow's finish reads. Extraction runs in a session of its own, because it drops the router's patches.
+# the flow's finish reads. Extraction runs in a session of its own, because it drops the router's patches. Its
+# detailed routing has not converged yet (M1 and M2 spacing markers), so top-final does not call it.
 top-eco: top-route
 	$(MAKE) --no-print-directory $(TOP_RESULTS)/5_4_eco.odb
 
@@ -140,7 +141,7 @@ $(TOP_RESULTS)/5_4_eco.odb: $(TOP_RESULTS)/5_3_fillcell.odb flow/$(TOP)/eco.tcl 
 	cp $@ $(TOP_RESULTS)/5_route.odb
 
 # Fill, final report and the GDS, which needs the tile's own GDS
-top-final: top-eco
+top-final: top-route
 	if [ ! -f $(TOP_RESULTS)/6_final.gds ] || [ $(TOP_RESULTS)/5_route.odb -nt $(TOP_RESULTS)/6_final.gds ] || \
 		[ $(TILE_RESULTS)/6_final.gds -nt $(TOP_RESULTS)/6_final.gds ]; then $(call orfs,$(TOP)) finish; fi
 
