@@ -151,3 +151,14 @@ tile's database of that time, so they are estimates until the tile is routed.
      - 40 (M6.W.3, M7.W.3)
      - 8,896
      - ``05_top_clock_by_region.rst``
+   * - wide M8 and M9 mesh, legal trunk rule, 20 ps repair margins
+     - top
+     - dc5c553
+     - GDS, full sign-off
+     - +3.2
+     - 0
+     - +4.8 at SS, +2.1 at FF
+     - 0
+     - 0
+     - 9,797
+     - ``06_top_grid_margins_eco.rst``

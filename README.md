@@ -15,13 +15,12 @@ The routed top is in `runs/libra_corr_routed.png`.
 
 ## Status
 
-**Not signed off.** Both levels are routed and streamed to GDS, and `make signoff` runs the sign-off command on each
-and then the project's own checks. The tile passes its sign-off (SIGNOFF PASS). The top does not: its open items are
-listed with their figures in `signoff/pending`, and its full run gives SIGNOFF OPEN (24 checks passed, 6 open:
-slack, electrical, IR drop, DRC, equivalence and RTL comparison). CI passes at commit `3819a4f`. The RTL is frozen at commit
-`8969139`. The top's figures below come from its layout built at commit `f98fdda` and signed off at commit `8341585`,
-the tile's from its layout of commit `eaf02a6` signed off again at `d549cd9`, and each row names the run that made it
-(records in `runs/`).
+**Not signed off.** `make -j2 signoff NUM_CORES=8` rebuilt both levels from a clean checkout of commit `dc5c553`
+through the top's routing. Its ECO stage did not converge and was stopped, and the same command then finished from the
+routed database at commit `057d863`, which takes the ECO out of `top-final` (`runs/06_top_grid_margins_eco.rst`). The
+tile passes its sign-off (SIGNOFF PASS, 26 checks). The top meets setup, hold and slew in both modes at every corner,
+in sign-off and flat. The top's full sign-off gives SIGNOFF OPEN (28 checks passed, static IR drop open); its first run in that command was killed for memory and was run again alone at commit `0dd2c8b`. `make ci` passes from a fresh clone at commit `dc5c553` (6 passed, 0 failed). The RTL is frozen at commit `8969139`. The
+figures below come from that run unless a row names another.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -31,14 +30,14 @@ the tile's from its layout of commit `eaf02a6` signed off again at `d549cd9`, an
 | top own cells | 26,000 planned, 39,000 in synthesis | 36,495 after synthesis | top sign-off |
 | setup at SS, 1.0 GHz, tile | slack at least 0 | +50.3 ps, routed and extracted | tile sign-off |
 | hold at FF, tile | slack at least 0 | +7.9 ps, routed and extracted | tile sign-off |
-| setup at SS, 1.0 GHz, top | slack at least 0 | -24.2 ps at 2 endpoints, routed and extracted (the tiles by their views); flat across both levels the same | top sign-off, flat timing |
-| hold, top | slack at least 0 | -12.0 ps at SS (7 endpoints), -5.2 ps at FF (12 endpoints), all scan hops or a scan input | top sign-off |
-| timing flat across tiles | met | setup -24.2 ps and hold -12.0 ps at SS, hold -4.6 ps at FF; accumulate loops +274.2 ps at SS in every tile | flat timing |
-| core-clock insertion, skew | at most 595 ps, 100 ps | flat over all 48,588 clk registers: 497.1 to 589.1 ps, skew 92.0 ps at SS; 357.2 to 410.2 ps, skew 53.0 ps at FF | flat timing |
-| slew | at most 320 ps | 32 pins over at SS, worst 500 ps (two feeder registers) | top sign-off |
-| SLVT share | at most 35% a level | tile 20.8%, top 8.5%, routed | `scripts/slvt_share.py` |
-| DRC | no class of error beyond a stock block's | tile clean; top 40 markers in two width rules | sign-off |
-| static IR drop | at most 3% (top 2.0%, tile 1.0%) | tile 0.52%; top 15.1% on VDD and 6.0% on VSS at single rows, 2.4 mV on average | sign-off |
+| setup at SS, 1.0 GHz, top | slack at least 0 | +3.2 ps, routed and extracted (the tiles by their views); flat across both levels the same | top sign-off |
+| hold, top | slack at least 0 | +4.8 ps at SS and +2.1 ps at FF in both modes, each the first flop of a scan chain | top sign-off |
+| timing flat across tiles | met | setup +3.2 ps at SS; hold +4.8 ps at SS and +6.1 ps at FF (both modes); accumulate loops +274.2 ps at SS in every tile | flat timing |
+| core-clock insertion, skew | at most 595 ps, 100 ps | flat over all 48,588 clk registers: 473.1 to 559.6 ps, skew 86.5 ps at SS; 334.2 to 383.2 ps, skew 49.0 ps at FF | flat timing |
+| slew | at most 320 ps | 0 pins over; worst 316.8 ps at SS | top sign-off |
+| SLVT share | at most 35% a level | tile 20.8%, top 7.1%, routed | `scripts/slvt_share.py` |
+| DRC | no class of error beyond a stock block's | tile clean; top clean | sign-off |
+| static IR drop | at most 3% (top 2.0%, tile 1.0%) | tile 0.52%; top 2.98% on VDD and 3.77% on VSS, at the tiles' supply points | sign-off |
 | scan chains | every chain shifts | tile 4 of 4, top 33 of 33 in the final netlists | `scripts/scan_shift.sh` |
 | setup and hold uncertainty | 30 ps and 8 ps | in both levels' SDCs | sign-off |
 | port budgets | warp 400 ps, frame-1 450 ps, cost 400 ps, AXI4-Lite 1.0 ns | in the SDC, counted from the mean clock arrival | sign-off |
@@ -51,26 +50,23 @@ a failing test.
 
 Open at the top, each in `signoff/pending` with its figure:
 
-- Timing: a few setup, hold and slew misses remain after routing. A repair on the extracted database matched
-  sign-off's figures but its detailed routing did not converge in the time given, so it is not in the flow
-  (`runs/05_top_clock_by_region.rst`).
-- Static IR drop: 15.1% on VDD and 6.0% on VSS at a few rows in the central channel and the SRAM column, against 2.0%,
-  with an average of 2.4 mV. The top's grid needs more straps or vias where those rows are.
-- DRC: 40 markers of M6.W.3 and M7.W.3 on the clock trunk and the merge's feed line, whose non-default rule is twice
-  the layers' minimum width, an even multiple that the deck forbids. The rule needs an odd multiple and a new route.
-- Equivalence of the tiles' scan inputs: the RTL ties them low and the stitching drives them from the chains.
-  `[[inserted]]` names only ports, so sign-off cannot be told (a `tool:` row); the scan shift simulation shows every
-  tile chain on its top chain, and every other point is proved.
-- RTL against the final netlist: 12 of 13,787 registers, all per-tile row and stripe counters of the merge, are
-  undecided while the tiles' scan inputs differ.
+- Static IR drop: 2.98% on VDD and 3.77% on VSS, against 2.0%. Both worst points are the tiles' supply points, where
+  sign-off draws each tile's 13.3 mW as one current. The channel's first rows (15.1% before) and the SRAM column are
+  now below the limit, after the wider M8 and M9 mesh and the short macro halos. The next step is more M6 and M7
+  over the tiles, where the tiles' M5 straps meet the top's grid.
 
 Known weaknesses:
 
+- The ECO script (`make top-eco`) is not in the flow. On this run's layout it changed 6 cells and 14 nets, and its
+  detailed routing kept 432 M1 and M2 spacing markers after two passes, although the flow's own routing of the same
+  database ended clean. On the earlier layout a larger patch stopped on DRT-1231. The cause is not known yet.
+- The top's repair keeps 20 ps of hold margin, which gave 20,291 hold buffers (15,306 in the tree step, 3,274 for the
+  shift mode, 1,711 at global route), against 8,926 with 10 ps on the earlier layout. Most sit on scan hops.
+- Sign-off's DRC deck ran on 519 of the top's 2,592 windows, as it draws them, so a clean result covers those.
 - The tile's 150 ps insertion cap of the plan holds without the 5% derate (144.6 ps) and is 1.8 ps over with it.
 - The flow's stage reports after the top's tree use the platform's clock wire estimate (51 ohm/um), which puts each
   150 um trunk stage at about 100 ps, so they show a WNS near -375 ps that the routed design does not have. The tree
   itself is balanced with an M6 estimate.
-- The top has about 7,900 hold buffers from its tree step, most on scan hops that functional timing also checks.
 - `warp_in` and `frame1_in` are two copies of one stream input that differ only in the row length, where one
   module with a parameter would serve.
 
@@ -85,8 +81,9 @@ which judges everything the flow builds), OpenROAD-flow-scripts in `$FLOW_HOME`,
 | `make ci` | the landing checks, as `.ci/run` calls them: sign-off of the sources, bench, coverage and mutants, the model's test, the four-state reset check, the tile through global placement and the top through floorplan with their flow and floorplan checks, and sign-off's early checks of both levels |
 | `bash tb/run_bench.sh` | the testbench's runs on the RTL |
 | `make tile-final`, `make top-final` | each level to GDS |
+| `make top-eco` | the repair on the top's routed and extracted database (not yet part of `top-final`) |
 | `make tile-signoff` | the tile's full sign-off |
-| `make handoff`, `make signoff` | the hand-off views, and every level to GDS with sign-off and the own checks (`make own-checks` runs the latter alone) |
+| `make handoff`, `make -j2 signoff` | the hand-off views, and every level to GDS with sign-off and the own checks (`make own-checks` runs the latter alone); with `-j2` the tile's sign-off runs beside the top's flow |
 | `scripts/flat_timing.sh` | flat timing of both levels, with clock insertion and skew and the accumulate-loop report |
 | `scripts/scan_shift.sh` | scan shift simulation through every chain of a level's final netlist |
 | `make tile-image`, `make top-image` | layout pictures of the placed levels |
