@@ -21,13 +21,15 @@ handoff-top: top-final
 
 # SIGN-OFF
 # Every level from its own flow to GDS, the sign-off command on each, then the project's own checks.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures (commit the file).
+SIGNOFF_FLAGS ?=
 signoff: signoff-tile signoff-top own-checks
 
 signoff-tile: handoff-tile
-	signoff run signoff/$(TILE).toml --out $(SIGNOFF_OUT)/$(TILE)
+	signoff run signoff/$(TILE).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TILE)
 
 signoff-top: handoff-top signoff-tile
-	signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT)/$(TOP)
+	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP)
 
 # Each check runs even after another has failed, and the count of each closes the run.
 FLAT_OUT := build/flat
