@@ -162,3 +162,14 @@ tile's database of that time, so they are estimates until the tile is routed.
      - 0
      - 9,797
      - ``06_top_grid_margins_eco.rst``
+   * - one uninterrupted clean ``make -j2 signoff``
+     - both
+     - 5ea0cfa
+     - GDS, full sign-off, own checks
+     - +3.2
+     - 0
+     - +4.8 at SS, +2.1 at FF
+     - 0
+     - 0
+     - 9,797
+     - ``07_clean_signoff_and_tile_row_grid.rst``

@@ -15,12 +15,13 @@ The routed top is in `runs/libra_corr_routed.png`.
 
 ## Status
 
-**Not signed off.** `make -j2 signoff NUM_CORES=8` rebuilt both levels from a clean checkout of commit `dc5c553`
-through the top's routing. Its ECO stage did not converge and was stopped, and the same command then finished from the
-routed database at commit `057d863`, which takes the ECO out of `top-final` (`runs/06_top_grid_margins_eco.rst`). The
-tile passes its sign-off (SIGNOFF PASS, 26 checks). The top meets setup, hold and slew in both modes at every corner,
-in sign-off and flat. The top's full sign-off gives SIGNOFF OPEN (28 checks passed, static IR drop open); its first run in that command was killed for memory and was run again alone at commit `0dd2c8b`. `make ci` passes from a fresh clone at commit `dc5c553` (6 passed, 0 failed). The RTL is frozen at commit `8969139`. The
-figures below come from that run unless a row names another.
+**Not signed off.** `make -j2 signoff NUM_CORES=8` ran without a stop from a clean checkout of commit `5ea0cfa`
+(run A of `runs/07_clean_signoff_and_tile_row_grid.rst`, 4 h 21 min): both levels to GDS, the tile's sign-off
+(SIGNOFF PASS, 26 checks), the top's sign-off (SIGNOFF OPEN: 28 checks passed, static IR drop open) and the own checks
+(11 of 11 passed). That layout is the same as the one of `runs/06_top_grid_margins_eco.rst`, and its figures are
+those below. Commit `7b0a733` then changed the top's power grid for the tiles' supply points; its routed layout has not
+been signed off yet, so the static drop stays open. `make ci` passes from a fresh clone at commit `7b0a733` (6 passed,
+0 failed). The RTL is frozen at commit `8969139`. The figures below come from run A unless a row names another.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -50,16 +51,19 @@ a failing test.
 
 Open at the top, each in `signoff/pending` with its figure:
 
-- Static IR drop: 2.98% on VDD and 3.77% on VSS, against 2.0%. Both worst points are the tiles' supply points, where
-  sign-off draws each tile's 13.3 mW as one current. The channel's first rows (15.1% before) and the SRAM column are
-  now below the limit, after the wider M8 and M9 mesh and the short macro halos. The next step is more M6 and M7
-  over the tiles, where the tiles' M5 straps meet the top's grid.
+- Static IR drop: 2.98% on VDD and 3.77% on VSS against 2.0% on run A's layout. Both worst points are where sign-off
+  draws each tile's 13.3 mW, at the crossings of the tile's 0.12 um M5 supply straps with its centre row, up to 5 um
+  from the nearest M6 via. Commit `7b0a733` adds a 0.8 um M6 strap pair along each tile row's centre, offsets the M6
+  mesh to keep clear of the pairs, and places M5 straps every 5.4 um. A PSM estimate of that grid on run A's layout
+  gives 1.43% on VDD and 1.54% on VSS; sign-off of its own routed layout has not been run yet.
 
 Known weaknesses:
 
-- The ECO script (`make top-eco`) is not in the flow. On this run's layout it changed 6 cells and 14 nets, and its
-  detailed routing kept 432 M1 and M2 spacing markers after two passes, although the flow's own routing of the same
-  database ended clean. On the earlier layout a larger patch stopped on DRT-1231. The cause is not known yet.
+- The ECO script (`make top-eco`) is not in the flow. Routed again with no change at all, the routed database gave the
+  same growing count of markers in the router's first pass as the ECO did (324 at 60% of the pass): the router rips up
+  and rebuilds the whole design from a routed database, so the ECO's routing is a full detailed routing (74 minutes,
+  21 GB peak) rather than a patch, and the ECO runs of record 06 were stopped before it could converge. It has not been
+  run to the end.
 - The top's repair keeps 20 ps of hold margin, which gave 20,291 hold buffers (15,306 in the tree step, 3,274 for the
   shift mode, 1,711 at global route), against 8,926 with 10 ps on the earlier layout. Most sit on scan hops.
 - Sign-off's DRC deck ran on 519 of the top's 2,592 windows, as it draws them, so a clean result covers those.
