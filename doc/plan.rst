@@ -470,13 +470,6 @@ The VSS bumps stand 25 um east of the VDD bumps, so each bump lands on a strap o
 vias to M5. The first routed top had 1.6 um straps 25 um apart and a 2 um halo, and dropped 15.1% on VDD at the
 clock buffers in the channel's first row and 6.0% on VSS at the tiles.
 
-The core's M5 straps are 5.4 um apart for each rail, so that no rail runs more than about 5 um to a strap beside an
-SRAM halo or at the die's west edge. Sign-off draws each tile's current where its M5 supply straps cross the tile's
-centre row. A pair of 0.8 um M6 straps runs along the centre row of each tile row, VSS 0.5 um below the centre and
-VDD 0.5 um above, and the M6 mesh is offset so that none of its straps comes within 1 um of a pair; the grid script
-stops if the tiles move so that one would. With the mesh alone, the tile straps ran up to 5 um of 0.12 um M5 to their
-first via array, and the routed top dropped 2.98% on VDD and 3.77% on VSS at the tiles.
-
 Scan
 ----
 

@@ -2,7 +2,7 @@ Top: one clean sign-off, then a grid for the tiles' supply points
 =================================================================
 
 Two runs. The first rebuilt both levels with one uninterrupted ``make -j2 signoff NUM_CORES=8`` from a clean checkout
-of commit 5ea0cfa. The second ran the same command at commit 7b0a733, which changes only the top's power grid.
+of commit 5ea0cfa. The second ran the same command at commit 7b0a733, which changes only the top's power grid, as a trial.
 
 Run A: clean checkout of commit 5ea0cfa
 ---------------------------------------
@@ -29,7 +29,7 @@ nearest M6 strap of the same rail was up to 5 um away, with a via of two cuts. W
 below 10 mV, apart from rail ends beside the SRAM halos and at the west edge, which ran up to 9 um of rail to their
 first M5 strap.
 
-Change (commit 7b0a733):
+Trial change (commit 7b0a733):
 
 - A pair of 0.8 um M6 straps along each tile row's centre, VSS 0.5 um below it and VDD 0.5 um above, so that each
   tile strap meets a via array of its own rail at the point where its current enters.
@@ -48,7 +48,47 @@ Run B: commit 7b0a733
 The command began at 18:20 UTC in a clean clone of commit 7b0a733 whose tile build was copied from run A (the tile's
 inputs are the same). Global routing had no overflow. Its detailed routing ran beside run A's sign-off and was killed
 by the kernel's out-of-memory handler (21 GB for the router, beside sign-off) in its third pass; the command was
-called again at 21:38 and began detailed routing anew. It had not finished when this record was written.
+called again at 21:38, detailed routing ended with zero violations at 22:53, and the top's sign-off ran from 23:11.
+
+.. image:: libra_corr_routed_trial_grid.png
+   :width: 600
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run A (commit 5ea0cfa)
+     - run B (commit 7b0a733)
+   * - static drop, VDD
+     - 2.98% (20.9 mV), at the tiles
+     - 1.62% (11.4 mV)
+   * - static drop, VSS
+     - 3.77% (26.4 mV), at the tiles
+     - 2.14% (15.0 mV) at a clock buffer (clkbuf_1_1__f_clock_registers_west_south, x 56.3 um, y 151.2 um) between
+       the SRAM columns; the tiles 7.9 to 10.0 mV
+   * - hold
+     - +4.8 ps at SS, +2.1 ps at FF
+     - -3.3 ps at SS (a reset-tree flop), -2.2 ps at FF (a feeder scan hop), one endpoint each
+   * - slew over 320 ps
+     - none
+     - 9 pins, worst 347.4 ps (place10089/A)
+   * - clock slew at TT (at most 60 ps)
+     - met
+     - 4 pins over, worst 79.3 ps (feeder lane registers)
+   * - port skew of clk (at most 50 ps)
+     - met
+     - 50.08 ps
+   * - own checks
+     - 11 of 11
+     - 7 of 11 (the four flat timing runs fail on the hold misses)
+
+The pairs fixed the tiles' supply points as estimated, but they run the whole width of the die on M6, which is the
+lowest layer of the clock routing, so the clock and signal routes across the two tile rows changed, and the repair
+ended a few picoseconds short. The top's DRC, routing and record checks of this run had not finished when this record was written, so run B has no verdict here.
+
+Decision: the grid change is taken back (the repository keeps the grid of run A, whose only open item is the static
+drop). Next: pairs only over the tiles' width, so that the channels keep their M6 tracks for the clock; a strap or
+via array at the clock buffers between the SRAM columns; then the same run again.
 
 ECO finding
 -----------

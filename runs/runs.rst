@@ -173,3 +173,14 @@ tile's database of that time, so they are estimates until the tile is routed.
      - 0
      - 9,797
      - ``07_clean_signoff_and_tile_row_grid.rst``
+   * - trial grid: M6 pair along each tile row's centre
+     - top
+     - 7b0a733
+     - GDS, sign-off without DRC, routing and record
+     - not read
+     - not read
+     - -3.3 at SS, -2.2 at FF
+     - 0
+     - not read
+     - not read
+     - ``07_clean_signoff_and_tile_row_grid.rst``

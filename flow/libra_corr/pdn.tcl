@@ -12,35 +12,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-# M5 straps every 5.4 um for each rail: with 10.8 um, the rail ends beside the SRAM halos and at the west edge ran up
-# to 9 um to their first strap.
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 2.7
-set mesh_m6_offset 1.62
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 5.112 -pitch 10.8 -offset $mesh_m6_offset
-
-# Sign-off draws each tile's current where its supply pins cross the tile's centre row. A pair of 0.8 um M6 straps
-# runs along the centre row of each tile row, VSS 0.5 um below it and VDD 0.5 um above, so that every tile strap meets
-# a via array of its own rail there; with the M6 mesh alone the tile straps ran up to 5 um of 0.12 um M5 to their
-# first via and the tiles dropped 20.9 mV on VDD and 26.4 mV on VSS. The mesh above is offset so that no strap of it
-# comes within 1 um of a pair.
-set tile_rows [lsort -unique -real [lmap inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] getName] ne "corr_tile"} { continue }
-  expr {([[$inst getBBox] yMin] + [[$inst getBBox] yMax]) / 2000.0}
-}]]
-if {[llength $tile_rows] != 2} {
-  error "pdn: expected two tile rows, found [llength $tile_rows]"
-}
-set core_y [expr {[[[ord::get_db_block] getCoreArea] yMin] / 1000.0}]
-foreach centre $tile_rows {
-  foreach strap [list $mesh_m6_offset [expr {$mesh_m6_offset + 5.4}]] {
-    set gap [expr {fmod($centre - $core_y - $strap + 1000 * 10.8, 10.8)}]
-    if {min($gap, 10.8 - $gap) < 0.9 + 1.0 + 0.144} {
-      error "pdn: the M6 mesh strap at offset $strap comes within 1 um of the centre pair at y $centre"
-    }
-  }
-}
-add_pdn_stripe -grid core -layer M6 -width 0.8 -spacing 0.2 -number_of_straps 2 -starts_with GROUND \
-  -pitch [expr {[lindex $tile_rows 1] - [lindex $tile_rows 0]}] -offset [expr {[lindex $tile_rows 0] - 0.5 - $core_y}]
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 5.28 -pitch 10.8 -offset 5.4
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 5.112 -pitch 10.8 -offset 5.4
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 10.256 -pitch 21.6 -offset 10.8
 add_pdn_stripe -grid core -layer M8 -width 1.8 -spacing 3.2 -pitch 10.0 -offset 10.0
 add_pdn_stripe -grid core -layer M9 -width 1.8 -spacing 3.2 -pitch 10.0 -offset 10.0

@@ -19,9 +19,10 @@ The routed top is in `runs/libra_corr_routed.png`.
 (run A of `runs/07_clean_signoff_and_tile_row_grid.rst`, 4 h 21 min): both levels to GDS, the tile's sign-off
 (SIGNOFF PASS, 26 checks), the top's sign-off (SIGNOFF OPEN: 28 checks passed, static IR drop open) and the own checks
 (11 of 11 passed). That layout is the same as the one of `runs/06_top_grid_margins_eco.rst`, and its figures are
-those below. Commit `7b0a733` then changed the top's power grid for the tiles' supply points; its routed layout has not
-been signed off yet, so the static drop stays open. `make ci` passes from a fresh clone at commit `7b0a733` (6 passed,
-0 failed). The RTL is frozen at commit `8969139`. The figures below come from run A unless a row names another.
+those below. A trial grid for the tiles' supply points (commit `7b0a733`, run B of the same record) brought the tiles
+to about 10 mV but gave new hold, slew and clock-slew misses and 2.14% on VSS elsewhere, so it was taken back; the
+repository's grid is run A's. `make ci` passes from a fresh clone at commit `7b0a733` (6 passed, 0 failed); later
+commits change the top's grid script back, the Makefile's sign-off flags, pending, records and docs. The RTL is frozen at commit `8969139`. The figures below come from run A unless a row names another.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -51,11 +52,12 @@ a failing test.
 
 Open at the top, each in `signoff/pending` with its figure:
 
-- Static IR drop: 2.98% on VDD and 3.77% on VSS against 2.0% on run A's layout. Both worst points are where sign-off
-  draws each tile's 13.3 mW, at the crossings of the tile's 0.12 um M5 supply straps with its centre row, up to 5 um
-  from the nearest M6 via. Commit `7b0a733` adds a 0.8 um M6 strap pair along each tile row's centre, offsets the M6
-  mesh to keep clear of the pairs, and places M5 straps every 5.4 um. A PSM estimate of that grid on run A's layout
-  gives 1.43% on VDD and 1.54% on VSS; sign-off of its own routed layout has not been run yet.
+- Static IR drop: 2.98% on VDD and 3.77% on VSS against 2.0%. Both worst points are where sign-off draws each tile's
+  13.3 mW, at the crossings of the tile's 0.12 um M5 supply straps with its centre row, up to 5 um from the nearest M6
+  via. A trial with a 0.8 um M6 pair along each tile row's centre across the die (run B) brought the tiles to 10 mV,
+  but the pairs took M6 tracks from the clock routing across the channel, and the run missed hold by 3.3 ps, slew at
+  9 pins and clock slew at 4 pins, with 2.14% on VSS at a clock buffer between the SRAM columns. Next: the pairs over
+  the tiles' width only.
 
 Known weaknesses:
 
@@ -87,7 +89,7 @@ which judges everything the flow builds), OpenROAD-flow-scripts in `$FLOW_HOME`,
 | `make tile-final`, `make top-final` | each level to GDS |
 | `make top-eco` | the repair on the top's routed and extracted database (not yet part of `top-final`) |
 | `make tile-signoff` | the tile's full sign-off |
-| `make handoff`, `make -j2 signoff` | the hand-off views, and every level to GDS with sign-off and the own checks (`make own-checks` runs the latter alone); with `-j2` the tile's sign-off runs beside the top's flow |
+| `make handoff`, `make -j2 signoff` | the hand-off views, and every level to GDS with sign-off and the own checks (`make own-checks` runs the latter alone); with `-j2` the tile's sign-off runs beside the top's flow; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `scripts/flat_timing.sh` | flat timing of both levels, with clock insertion and skew and the accumulate-loop report |
 | `scripts/scan_shift.sh` | scan shift simulation through every chain of a level's final netlist |
 | `make tile-image`, `make top-image` | layout pictures of the placed levels |
