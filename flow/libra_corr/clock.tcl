@@ -317,12 +317,64 @@ proc split_sinks {sinks} {
   return $parts
 }
 
+# A group of 16 or fewer is split once more, in two at the widest gap between its registers along either axis, when
+# its buffer would stand on a macro or more than 30 um from one of its registers. In run C a group of 16 feeder
+# registers on both sides of the east SRAM column had its centre on the SRAM: the buffer was legalised beside it,
+# 40 um from half of the registers, whose clock slew reached 180 ps at TT against 60.
+set ::macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend ::macro_boxes [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+  }
+}
+
+proc needs_split {sinks} {
+  if {[llength $sinks] < 2} {
+    return 0
+  }
+  lassign [mean_location $sinks] x y
+  foreach box $::macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 - 1 && $x < $x1 + 1 && $y > $y0 - 1 && $y < $y1 + 1} {
+      return 1
+    }
+  }
+  foreach sink $sinks {
+    lassign [centre [[$sink getInst] getBBox]] sink_x sink_y
+    if {abs($sink_x - $x) + abs($sink_y - $y) > 30} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc split_at_gap {sinks} {
+  set widest -1
+  foreach axis {0 1} {
+    set keyed [lsort -real -index 0 [lmap sink $sinks {list [lindex [centre [[$sink getInst] getBBox]] $axis] $sink}]]
+    for {set i 1} {$i < [llength $keyed]} {incr i} {
+      set gap [expr {[lindex $keyed $i 0] - [lindex $keyed [expr {$i - 1}] 0]}]
+      if {$gap > $widest} {
+        set widest $gap
+        set sorted [lmap entry $keyed {lindex $entry 1}]
+        set parts [list [lrange $sorted 0 [expr {$i - 1}]] [lrange $sorted $i end]]
+      }
+    }
+  }
+  return $parts
+}
+
 proc build_group {net sinks master} {
   upvar group_buffers group_buffers
-  if {[llength $sinks] <= 16} {
+  if {[llength $sinks] > 16} {
+    set parts [split_sinks $sinks]
+  } elseif {[needs_split $sinks]} {
+    set parts [split_at_gap $sinks]
+  } else {
     return
   }
-  foreach part [split_sinks $sinks] {
+  foreach part $parts {
     foreach sink $part {
       $sink disconnect
     }

@@ -39,10 +39,12 @@ proc net_pins {net} {
   return [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
 }
 set masters_before [dict create]
+set locked {}
 foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
+    lappend locked [$inst getName]
   }
 }
 set pins_before [dict create]
@@ -85,9 +87,12 @@ foreach inst $changed {
 }
 report_eco "after repair, routed wires of the changed nets estimated"
 
+# Only the cells locked here are released: the macros keep the status that the floorplan gave them (run C's ECO
+# had left the SRAMs PLACED, and pdngen then refused the database).
 detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
+foreach name $locked {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED
   }
 }

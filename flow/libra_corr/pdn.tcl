@@ -15,10 +15,10 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 
 # Rows beside the macros carry the streams' input buffers, the clock roots and the merge, and fed from M5 straps
 # 10.8 um apart they dropped up to 20 mV through the rails and the stacked vias. The M5 straps are 5.4 um apart for
-# each rail, and twice as dense over the SRAM column and the merge strip.
+# each rail, and twice as dense over the SRAM column. (A second set at an offset of 669.6 um, meant for the merge
+# strip, lay exactly on the first set's straps; the estimate on run C's placement read the same without it.)
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 5.4
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 1.35 -number_of_straps 18
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 669.6 -number_of_straps 8
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 5.112 -pitch 10.8 -offset 5.4
 
 # Extra M7 pairs stand at the core's west edge, beside the east SRAM column and west of the first tile column, where
@@ -56,10 +56,13 @@ add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch {0.08 0.08}
 add_pdn_connect -grid sram -layers {M7 M8}
 
 # The pair nearest each tile's centre row flanks it 0.35 um either side. The north row is mirrored, so its pairs
-# start with VDD. The instance patterns are regular expressions over names that hold escaped brackets.
+# start with VDD. The instance patterns are regular expressions over names that hold escaped brackets. The halo is
+# 1.9 um on the west side: with 2 um, the core's VSS M5 strap at x 97.956 um overlapped tile 0's and tile 4's halo by
+# 32 nm, lost its vias beside them, and the rows between those tiles and the east SRAM column dropped 14.7 mV on VSS in
+# run C. With 1.9 um the same estimate on run C's placement reads 11.5 mV, at the west edge.
 foreach {grid tiles first} {tile_south 0-3 GROUND tile_north 4-7 POWER} {
   define_pdn_grid -name $grid -voltage_domains CORE -macro -instances [list "^tile\\\\\\\[\[$tiles\]\\\\\\\]\\.u_tile\$"] \
-    -halo {2 0.5 2 0.5}
+    -halo {1.9 0.5 2 0.5}
   add_pdn_stripe -grid $grid -layer M6 -width 0.608 -spacing 0.7 -pitch 10.8 -offset 0.696 -starts_with $first
   add_pdn_stripe -grid $grid -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 1.0
   add_pdn_connect -grid $grid -layers {M5 M6}
