@@ -438,9 +438,13 @@ gates:
   channel, with four pairs of roots along the strip. The strip is the farthest point from the pin.
 - The feed stages beside each other tile column: the branch above that column's tap.
 
-Every clock gate is an ICGx5 and drives its registers itself, through one level of band buffers of up to 32 registers
-where it has more than 64. The flow's tree builder gave each group of 48 merge registers, which lie within 60 um, four
-levels. Each plain root gets a tree from the tree builder. Pads of BUFx4 are then placed ahead of each gate and each
+Every clock gate is an ICGx5 and drives its registers through a tree of its own: the registers are split four ways
+along the longer side of their box until a group holds at most 16, and each group gets a BUFx12f at its centre. The
+flow's tree builder gave each group of 48 merge registers, which lie within 60 um, four levels. A group of 16 or fewer
+is split once more, in two at the widest gap between its registers, when its centre lies on a macro or one of its
+registers is more than 30 um from the centre: the feeder's lane registers lie on both sides of the east SRAM column,
+and one such group had its buffer legalised beside the SRAM, 40 um from half of its registers, whose clock slew was
+then 180 ps at TT. Each plain root gets a tree from the tree builder. Pads of BUFx4 are then placed ahead of each gate and each
 leaf buffer to bring every group to the mean arrival of the tiles' registers or the latest group, whichever is later,
 and the SRAM clock pins hang on the register tree 60 ps ahead of their neighbours, which covers the SRAMs' input hold.
 Scan chains are then ordered leaf by leaf (Scan below).
@@ -483,8 +487,10 @@ M7 tracks to the clock:
 
 The rows beside the macros carry the streams' input buffers, the clock roots and the merge, and dropped up to 20 mV
 through the rails and stacked vias with M5 straps 10.8 um apart. The core's M5 straps are 5.4 um apart for each rail,
-and 2.7 um over the SRAM column (x below 100 um) and the merge strip (x above 670 um). M7 pairs stand at the core's
-west edge, beside the east SRAM column and west of the first tile column.
+and 2.7 um over the SRAM column (x below 100 um). M7 pairs stand at the core's west edge, beside the east SRAM column
+and west of the first tile column. The tiles' grid keeps a halo of 1.9 um on the west side and 2 um on the east: with
+2 um on both, the core's VSS strap at x 97.956 um overlapped the halo of tiles 0 and 4 by 32 nm, lost its vias there,
+and the 3.5 um of rows between those tiles and the east SRAM column dropped 14.7 mV on VSS.
 
 Scan
 ----
