@@ -89,3 +89,106 @@ register clock pins, read on that database and on run C's ``4_cts.odb`` with the
 flow's default corner, fell from 49.2 ps at ``u_feeder/lane_registers[0].f1_vector[40]`` to 27.6 ps (at a
 ``beat_index`` register); the worst f1 and f2 vector register now reads 21.4 ps. This is an estimate before routing
 and at another corner than sign-off's TT limit; run D is its test.
+
+Run D: clean checkout of commit 79f7237
+---------------------------------------
+
+``make -j2 signoff NUM_CORES=12 SIGNOFF_FLAGS=--record`` began at 06:33 UTC in a clean clone. The tile reached its
+views in 30 minutes and signed off (SIGNOFF PASS, 26 checks, the same figures as runs A and C). The top's placement
+equals run C's (the grid does not move cells), and its tree step gave the same 1,126 group buffers as the trial
+above. Global routing needed 11 extra passes and ended with no overflow (1,010,957 um). Detailed routing took
+42.5 minutes (24.1 GB peak) to zero violations.
+
+ECO stage (54 minutes in all, 50 of them in detailed routing, which converged to zero violations):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode and corner
+     - before repair (routed, extracted)
+     - after repair (estimate of the session)
+     - sign-off after routing again
+   * - func, SS
+     - setup -10.0 ps, hold +0.7 ps
+     - setup +6.2 ps, hold +21.3 ps
+     - setup +3.8 ps, hold +22.8 ps
+   * - func, FF
+     - setup +221.3 ps, hold -3.5 ps
+     - hold +2.3 ps
+     - hold +4.8 ps
+   * - shift, SS and FF
+     - hold +4.6 ps and -3.5 ps
+     - hold +21.3 ps and +2.3 ps
+     - hold +22.8 ps and +4.8 ps
+   * - slew over 320 ps
+     - 3 pins, worst 362.0 ps (``u_cost_merge/queue[0].u_fifo/_2345_/A``)
+     - none reported
+     - none (electrical passes)
+
+It changed seven cells: three resized to OA211x2 SLVT in the feeder, two BUFx2 repeaters and two BUFx2 hold
+buffers, on 19 nets. No HB cell was used, and the SRAMs kept their LOCKED status.
+
+Top sign-off: every check that failed, failed only because its row in ``signoff/pending`` had nothing left to cover
+("nothing fails under the pending row": ``ir``, ``slack``, ``clocks``, ``electrical``). The rows were removed
+(commit e81da27) and the top's sign-off was run again on the same databases (below).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run C (commit a4465ec)
+     - run D (commit 79f7237)
+   * - static drop, VDD
+     - 1.57% (11.0 mV)
+     - 1.57% (11.0 mV) at tile 0's centre row; the merge strip's clock buffers 10.9 mV
+   * - static drop, VSS
+     - 2.10% (14.7 mV), the sliver beside tile 0
+     - 1.64% (11.5 mV) at the west edge (x 1.0 um, y 131.8 um); the sliver is no longer among the worst points
+   * - setup at SS
+     - -2.5 ps
+     - +3.8 ps
+   * - hold
+     - met
+     - +4.8 ps at FF, +22.8 ps at SS, in both modes
+   * - slew over 320 ps
+     - 6 pins, worst 477.8 ps
+     - none
+   * - clock slew at TT (at most 60 ps)
+     - 179.8 ps at 34 pins
+     - worst 54.7 ps
+   * - clock skew, port skew (sign-off's figures)
+     - not read
+     - 110.7 ps, 49.5 ps
+   * - DRC
+     - 0 violations (run alone)
+     - 0 violations, 329,505 stock markers, 519 of 2,592 windows
+   * - placement, parasitics, equivalence, LVS, RTL, grid, macros, power, routing
+     - pass
+     - pass
+
+The estimate of the drop matched sign-off to 0.1 mV on both rails. This is the third attempt at the drop, and it
+passes.
+
+Own checks, 9 of 11: four-state, scan shift (4 of 4 and 33 of 33 chains), SLVT share (tile 20.8%, top 6.9%), both
+floorplan checks (``scan_out[32]`` traces back to ``scan_in[32]`` again) and flat timing at the fast corner in both
+modes pass. Flat timing at the slow corner fails in both modes on clock skew alone: the clk registers arrive at 466.4
+to 577.1 ps, 110.7 ps against 100 (run A: 473.1 to 559.6 ps, 86.5 ps). Setup is +3.8 ps and hold +14.5 ps at SS,
+hold +4.8 ps at FF, and every tile's accumulate loop has +274.2 ps at SS.
+
+Clock skew: cause and next step
+-------------------------------
+
+The early end is the cost merge's queue registers (466.4 ps); the late end is the feeder's lane registers, the f1
+vectors at up to 577.2 ps and the f2 vectors at up to 569.9 ps, while the same gates' other registers arrive from
+511 ps. The split groups of commit 79f7237 hang one BUFx12f lower than their gate's other groups, so their registers
+come later. The path report of a late lane register also shows the lane gate's ICGx5 driving its four group buffers
+through 48.2 fF with 116 ps of slew and 30.7 ps of wire to the farthest, since the groups lie on both sides of the east
+SRAM column.
+
+A trial (not committed) put the halves in the group's place under the same driver, so that every register keeps its
+gate's depth: on run D's placement the tree step built 1,103 group buffers, and the placement estimate at the slow
+corner put the f1 vector registers at 677 to 736 ps (run C's tree 677 to 743, commit 79f7237's 677 to 760) but the f2
+vector registers still at 685 to 755 ps (688 to 739 and 688 to 758). That moves the late end by about 5 ps, not the
+11 that the skew misses by, so it was taken back. Next: the lane gates' own placement and drive (the ICG's output
+net across the SRAM column), or padding the cost merge's early registers up towards the lane registers, judged with
+the flat timing of a routed run.

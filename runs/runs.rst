@@ -192,6 +192,17 @@ tile's database of that time, so they are estimates until the tile is routed.
      - -3.2
      - met at SS and FF (sign-off)
      - 0
-     - not finished at landing
+     - 0 (519 windows; run alone after landing)
      - not read
      - ``08_macro_grids_and_eco_stage.rst``
+   * - VSS vias beside tiles 0 and 4, leaf groups off the macros, clean ``make -j2 signoff`` (run D)
+     - both
+     - 79f7237
+     - GDS, full sign-off, own checks
+     - +3.8
+     - 0
+     - +4.8 at FF, +22.8 at SS (sign-off)
+     - 0
+     - 0 (519 windows)
+     - 9,826 (top's own cells)
+     - ``09_sliver_vias_and_leaf_groups.rst``
