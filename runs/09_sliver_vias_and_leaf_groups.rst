@@ -130,7 +130,8 @@ buffers, on 19 nets. No HB cell was used, and the SRAMs kept their LOCKED status
 
 Top sign-off: every check that failed, failed only because its row in ``signoff/pending`` had nothing left to cover
 ("nothing fails under the pending row": ``ir``, ``slack``, ``clocks``, ``electrical``). The rows were removed
-(commit e81da27) and the top's sign-off was run again on the same databases (below).
+(commit e81da27) and the top's sign-off was run again on the same databases with ``--record``: SIGNOFF PASS,
+28 checks passed (11:11 to 12:10 UTC), with the figures below.
 
 .. list-table::
    :header-rows: 1

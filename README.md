@@ -15,17 +15,15 @@ The routed top is in `runs/libra_corr_routed.png`.
 
 ## Status
 
-**Not signed off.** The table's figures come from run A of `runs/07_clean_signoff_and_tile_row_grid.rst`, one
-uninterrupted `make -j2 signoff NUM_CORES=8` from a clean checkout of commit `5ea0cfa`: tile SIGNOFF PASS (26 checks),
-top SIGNOFF OPEN (28 checks passed, static IR drop open) and the own checks 11 of 11. Rows marked run C come from
-`runs/08_macro_grids_and_eco_stage.rst`, a clean `make -j2 signoff NUM_CORES=12` of commit `a4465ec`, which gives the
-top a power grid of its own over each tile and SRAM and puts the ECO stage into `top-final`. In run C the tile signed
-off again (SIGNOFF PASS) and the top's static drop came down from 2.98% to 1.57% on VDD and from 3.77% to 2.10% on
-VSS (one spot over 2.0%), but the ECO stage's repair
-ran without the flow's don't-use list and left slew, setup and scan-trace misses, and the feeder's lane registers
-missed the clock slew limit. The ECO fix is in the repository and has been run as far as its repair; the next clean
-run is its test. `make ci` passes from a fresh clone at commit `f4803ff` (6 passed, 0 failed, 16 min); later commits
-change the ECO script's don't-use list, pending, docs and records. The RTL is frozen at commit `8969139`.
+**Both levels at SIGNOFF PASS; one own check open (flat clock skew).** The table's figures come from run D of
+`runs/09_sliver_vias_and_leaf_groups.rst`, one uninterrupted `make -j2 signoff NUM_CORES=12 SIGNOFF_FLAGS=--record`
+from a clean checkout of commit `79f7237`: tile SIGNOFF PASS (26 checks); at the top every check passed except four
+whose only failure was a row of `signoff/pending` with nothing left to cover (static drop, slack, clock slew,
+electrical). With those rows removed (commit `e81da27`), the top's sign-off on the same databases gave
+SIGNOFF PASS (28 checks). The own checks pass 9 of 11: flat timing at the slow corner misses the 100 ps clock skew in both modes
+(110.7 ps). Run D is the third attempt at the top's static drop, and it passes (1.57% VDD, 1.64% VSS against 2.0%).
+`make ci` passes from a fresh clone at commit `79f7237` (6 passed, 0 failed, 20 min); later commits change
+pending, docs and records only. The RTL is frozen at commit `8969139`.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -35,36 +33,34 @@ change the ECO script's don't-use list, pending, docs and records. The RTL is fr
 | top own cells | 26,000 planned, 39,000 in synthesis | 36,495 after synthesis | top sign-off |
 | setup at SS, 1.0 GHz, tile | slack at least 0 | +50.3 ps, routed and extracted | tile sign-off |
 | hold at FF, tile | slack at least 0 | +7.9 ps, routed and extracted | tile sign-off |
-| setup at SS, 1.0 GHz, top | slack at least 0 | +3.2 ps, routed and extracted (the tiles by their views); flat across both levels the same | top sign-off |
-| hold, top | slack at least 0 | +4.8 ps at SS and +2.1 ps at FF in both modes, each the first flop of a scan chain | top sign-off |
-| timing flat across tiles | met | setup +3.2 ps at SS; hold +4.8 ps at SS and +6.1 ps at FF (both modes); accumulate loops +274.2 ps at SS in every tile | flat timing |
-| core-clock insertion, skew | at most 595 ps, 100 ps | flat over all 48,588 clk registers: 473.1 to 559.6 ps, skew 86.5 ps at SS; 334.2 to 383.2 ps, skew 49.0 ps at FF | flat timing |
-| slew | at most 320 ps | 0 pins over; worst 316.8 ps at SS | top sign-off |
-| SLVT share | at most 35% a level | tile 20.8%, top 7.1%, routed | `scripts/slvt_share.py` |
-| DRC | no class of error beyond a stock block's | tile clean; top clean | sign-off |
-| static IR drop | at most 3% (top 2.0%, tile 1.0%) | tile 0.52%; top 1.57% on VDD and 2.10% on VSS (run C; 2.98% and 3.77% in run A) | sign-off |
+| setup at SS, 1.0 GHz, top | slack at least 0 | +3.8 ps, routed and extracted (the tiles by their views); flat across both levels the same | top sign-off |
+| hold, top | slack at least 0 | +4.8 ps at FF and +22.8 ps at SS in both modes | top sign-off |
+| timing flat across tiles | met | setup +3.8 ps at SS; hold +14.5 ps at SS and +4.8 ps at FF (both modes); accumulate loops +274.2 ps at SS in every tile | flat timing |
+| core-clock insertion, skew | at most 595 ps, 100 ps | flat over all 48,588 clk registers: 466.4 to 577.1 ps, skew **110.7 ps** at SS (missed); 336.5 to 391.8 ps, skew 55.3 ps at FF | flat timing |
+| slew | at most 320 ps | 0 pins over; clock slew at most 54.7 ps at TT (limit 60) | top sign-off |
+| SLVT share | at most 35% a level | tile 20.8%, top 6.9%, routed | `scripts/slvt_share.py` |
+| DRC | no class of error beyond a stock block's | tile clean; top clean on the 519 windows that the deck draws | sign-off |
+| static IR drop | at most 3% (top 2.0%, tile 1.0%) | tile 0.52%; top 1.57% on VDD and 1.64% on VSS | sign-off |
 | scan chains | every chain shifts | tile 4 of 4, top 33 of 33 in the final netlists | `scripts/scan_shift.sh` |
 | setup and hold uncertainty | 30 ps and 8 ps | in both levels' SDCs | sign-off |
 | port budgets | warp 400 ps, frame-1 450 ps, cost 400 ps, AXI4-Lite 1.0 ns | in the SDC, counted from the mean clock arrival | sign-off |
 | tile utilization | 60% | 57.5% routed | tile sign-off |
 | channels between tiles | at most 10 um | 9.984 um | floorplan check |
 
+The SRAMs have only a typical timing view and a typical power view, so the top's setup and hold on paths into and
+out of the SRAMs, the top's power and the top's static drop (which counts each SRAM's view plus 4 mW) are estimates
+in that respect, as sign-off notes.
+
 The RTL was frozen at commit `8969139`, after the last change that a report called for (the merge's own copy of the
 job geometry, from the fenced placement's worst paths). Any later RTL change needs a reason from a report, a review or
 a failing test.
 
-Open at the top, each in `signoff/pending` with run C's figure:
+Open at the top, in `signoff/pending`:
 
-- Setup at SS: -2.5 ps at 2 endpoints, on a feeder path that the ECO buffered with HB1xp67 cells.
-- Slew: 6 pins over 320 ps, worst 477.8 ps, behind the same buffers.
-- Clock slew at TT: 34 of the feeder's lane registers over 60 ps, worst 179.8 ps; with it the flat clock skew is
-  130.1 ps against 100 ps. It was there before the ECO stage: a leaf buffer's wire to those registers adds 58 ps at
-  SS, and its route has not been read yet.
-- The top's floorplan check: `scan_out[32]` traces back to the ECO's HB4xp67 hold buffer.
-- Static drop on VSS: 2.10% (14.7 mV) against 2.0%, at one spot, the 3.5 um of rows between the east SRAM column's
-  halo and tile 0's (x 95.0 um, y 142.0 um); the next worst point is 11.5 mV. The estimate on run A's placement had
-  named the same spot at 11.5 mV, and gave VDD's 11.0 mV exactly. Run C is the second attempt at the drop, after run
-  B of record 07.
+- Flat clock skew at SS: 110.7 ps across the clk registers against 100 ps, in both modes. The early end is the cost
+  merge's queue registers (466.4 ps), the late end the feeder's lane registers (up to 577.1 ps), whose gates drive
+  groups on both sides of the east SRAM column and whose split groups hang one buffer lower than the rest. Sign-off's
+  own clock checks pass (port skew 49.5 ps). Record 09 gives the trial that moved it by about 5 ps and the next step.
 
 Known weaknesses:
 
