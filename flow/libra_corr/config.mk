@@ -32,6 +32,7 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(TILE_VI
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(TILE_VIEWS)/corr_tile_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(TILE_VIEWS)/corr_tile_fast.lib
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(TILE_VIEWS)/corr_tile_typical.lib
 
 # FLOORPLAN
 # The width is the tile row from x 100 um plus the merge strip, and the height half of it.
@@ -78,3 +79,7 @@ export MIN_CLK_ROUTING_LAYER = M6
 export ADDITIONAL_GDS = $(TILE_RESULTS)/6_final.gds
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/libra_corr/final_report.tcl
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/libra_corr/final_report_corners.tcl
+
+# VIEWS
+# The SoC reaches the grid from M8 and M9, so the abstract carries both layers' straps as supply pins.
+export VIEW_SUPPLY_LAYERS = M8 M9

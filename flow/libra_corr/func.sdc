@@ -10,8 +10,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk cfg_clk}]
+# Timing views are written without port drivers, because write_timing_model would add their delay to every arc.
+if {![info exists ::timing_view]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk cfg_clk}]
+}
 
 set_load 4 [get_ports {s_warp_tready m_cost_tdata[*] m_cost_tuser[*] m_cost_tlast m_cost_tvalid}]
 set_load 8 [get_ports {s_frame1_tready scan_out[*]}]
