@@ -184,6 +184,16 @@ top-layout-image: top-final
 	$(PYTHON_EXE) flow/libra_corr/layout_image.py $(TOP_RESULTS)/6_final.gds \
 		$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp build/$(TOP)/$(TOP)_routed.png
 
+# Hold buffers of the top by path class and by unit, one line a buffer in the list
+HOLD_ODB ?= $(TOP_RESULTS)/6_final.odb
+HOLD_OUT ?= build/hold_classes
+.PHONY: top-hold-classes
+top-hold-classes: top-final
+	mkdir -p $(HOLD_OUT)
+	HOLD_ODB=$(abspath $(HOLD_ODB)) HOLD_LIST=$(abspath $(HOLD_OUT))/buffers.tsv \
+		$(OPENROAD) -exit -no_init -no_splash -threads 4 scripts/hold_buffers.tcl > $(HOLD_OUT)/classes.log 2>&1; \
+		status=$$?; cat $(HOLD_OUT)/classes.log; exit $$status
+
 # CI
 # Sign-off of the sources and bench, the model's own test, the four-state reset check, the tile through global
 # placement and the top through floorplan, each held to its constraints, macros, supplies and floorplan rules, and
