@@ -317,10 +317,10 @@ proc split_sinks {sinks} {
   return $parts
 }
 
-# A group of 16 or fewer is split in two at the widest gap between its registers along either axis, when its buffer
-# would stand on a macro or more than 30 um from one of its registers. In run C a group of 16 feeder registers on both
-# sides of the east SRAM column had its centre on the SRAM: the buffer was legalised beside it, 40 um from half of the
-# registers, whose clock slew reached 180 ps at TT against 60.
+# A group of 16 or fewer is split once more, in two at the widest gap between its registers along either axis, when
+# its buffer would stand on a macro or more than 30 um from one of its registers. In run C a group of 16 feeder
+# registers on both sides of the east SRAM column had its centre on the SRAM: the buffer was legalised beside it,
+# 40 um from half of the registers, whose clock slew reached 180 ps at TT against 60.
 set ::macro_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -365,32 +365,14 @@ proc split_at_gap {sinks} {
   return $parts
 }
 
-# The halves take the group's place under the same driver, so that their registers keep the depth of the gate's
-# other groups. Run D hung them one BUFx12f further down, and its 232 registers behind split groups were the whole
-# late end of the routed tree (507 to 577 ps at SS, the others 466 to 550 ps).
-proc compact_parts {sinks} {
-  if {[llength $sinks] > 16 || ![needs_split $sinks]} {
-    return [list $sinks]
-  }
-  set parts {}
-  foreach half [split_at_gap $sinks] {
-    lappend parts {*}[compact_parts $half]
-  }
-  return $parts
-}
-
 proc build_group {net sinks master} {
   upvar group_buffers group_buffers
   if {[llength $sinks] > 16} {
-    set parts {}
-    foreach part [split_sinks $sinks] {
-      lappend parts {*}[compact_parts $part]
-    }
+    set parts [split_sinks $sinks]
+  } elseif {[needs_split $sinks]} {
+    set parts [split_at_gap $sinks]
   } else {
-    set parts [compact_parts $sinks]
-    if {[llength $parts] == 1} {
-      return
-    }
+    return
   }
   foreach part $parts {
     foreach sink $part {
