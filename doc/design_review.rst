@@ -111,3 +111,50 @@ the plan as first written, and the plan now carries its fix. No requirement was 
      - The port closes from the first ``rst_n`` register, and the core's leaves assert four cycles after it. It reopens
        only after the deepest leaf releases.
      - bench run ``resets``, START during the core reset and in the cycles after ``rst_n`` falls
+
+Findings on the implementation
+------------------------------
+
+The latest review of the implementation listed five findings. Each is given below with what was done.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 46 14
+
+   * - id
+     - finding
+     - what was done
+     - status
+   * - IR1
+     - The post-route ECO stage read the filled database (``5_3_fillcell.odb``).
+     - The stage reads the routed database before fill, takes its parasitics from an extraction in a session of its
+       own, locks the unchanged cells, repairs, removes the signal wires and routes again. Fill, the final report and
+       the GDS follow in ``make top-final``. The run records "Top: a grid over each macro, and the ECO stage in the
+       flow" and "Top: VSS vias beside the first tile column, leaf groups off the macros, and run D" give its runs.
+     - closed
+   * - IR2
+     - The hand-off had no LEF or Liberty of the top, and the accumulate-loop reports stayed outside the hand-off
+       folder.
+     - ``make handoff`` writes the top's abstract (signal pins, M8 and M9 supply pins, obstructions on M1 to M9) and
+       its Liberty at the slow, fast and typical corners, one session a corner, from the SDC without port drivers.
+       The flat accumulate-loop reports of both modes at SS and FF are copied into the hand-off folder, and
+       ``make top-views-compare`` sets the views against the top's own timing.
+     - closed
+   * - IR3
+     - The integration notes gave insertion figures from an older run than the README.
+     - The notes take every figure from one named run, the same as the README's (run D until a release run passes).
+     - closed
+   * - IR4
+     - The top carries about 20,000 hold buffers against 36,495 cells of its own logic, from a 20 ps hold margin set
+       for every path.
+     - ``make top-hold-classes`` counts them by path class and unit. Run D's final top holds 20,423, all BUFx2: 13,337
+       on scan hops inside one unit, 2,917 behind the stream input ports, 1,770
+       shared by a scan hop and a functional path, 1,195 on functional paths inside the top, 502 into or out of a
+       tile, 468 on scan hops between units and the rest at SRAM pins and scan ports. By unit, 8,625 sit inside the
+       cost merge and 4,716 inside the feeder. Recovering them, with a margin
+       by path class or scan hops reordered within each leaf, is later work.
+     - open
+   * - IR5
+     - ``warp_in`` and ``frame1_in`` are two copies of one stream input that differ only in the row length.
+     - The RTL is frozen, so the two modules stay. The README lists this among the known weaknesses.
+     - open

@@ -3,7 +3,9 @@ LIBRA-CORR integration notes
 
 LIBRA-CORR is one hard macro, ``libra_corr``, with eight copies of the hardened ``corr_tile`` inside it. These notes
 give what the SoC needs to place, clock, power and test it. Ports, registers and their timing rules are in the
-LIBRA-CORR interface note.
+LIBRA-CORR interface note. Every figure below comes from run D of the run record "Top: VSS vias beside the first tile column, leaf groups
+off the macros, and run D" (commit ``79f7237``), the best routed database so far, whose flow the current commit
+builds. No release run has passed yet, so the figures are not signed off.
 
 Outline and pins
 ----------------
@@ -14,32 +16,56 @@ Outline and pins
 - East edge, on M6: ``m_cost_*``, level with the central channel, toward the flow-update block.
 - South edge, on M5: ``s_axil_*``, ``rst_n``, ``cfg_rst_n``, ``scan_*``, and ``clk`` and ``cfg_clk`` at x of about
   95 um.
+- The abstract (``libra_corr.lef``) carries 860 signal pins, the M8 and M9 straps of VDD and VSS as supply pins, and
+  an obstruction over the whole core on each of M1 to M9.
 
 Clocks and resets
 -----------------
 
-- ``clk`` (1.0 GHz) and ``cfg_clk`` (500 MHz) must come from one generator with rising edges aligned. Every crossing
-  inside is a timed path, so the two must not be made asynchronous by the SoC.
-- The core-clock insertion target is at most 595 ps from the ``clk`` pin to every register, to balance with the warp
-  engine and the flow-update block, with at most 100 ps of skew. The routed block's flat figures are 497 to 589 ps at
-  SS and 357 to 410 ps at FF over every ``clk`` register, SRAM clock pins 499 to 513 ps at SS, and ``cfg_clk``
-  registers 544 to 545 ps at SS (run record "Top: merge geometry registered, clock tree by region, first route").
-- Both resets are synchronous and active low. ``rst_n`` must stay low for at least 16 ``clk`` cycles and ``cfg_rst_n``
-  for at least 4 ``cfg_clk`` cycles. The AXI4-Lite port stays closed for 9 or 10 ``clk`` cycles after ``rst_n`` rises.
+``clk`` (1.0 GHz) and ``cfg_clk`` (500 MHz) must come from one generator with rising edges aligned. Every crossing
+inside is a timed path, so the SoC must not make the two asynchronous. The core clock's insertion must be at most
+595 ps from the ``clk`` pin to every register, with at most 100 ps of skew, to balance with the warp engine and the
+flow-update block. Run D's flat figures, with extracted parasitics of both levels, each pin taken midway between its
+early and late arrival:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - SS (ps)
+     - FF (ps)
+   * - 48,588 ``clk`` registers
+     - 466.4 to 577.1, skew 110.7 (over the 100 ps limit)
+     - 336.5 to 391.8, skew 55.3
+   * - 6 SRAM clock pins
+     - 460.2 to 486.0
+     - 310.8 to 332.9
+   * - 50 ``cfg_clk`` registers
+     - 544.3 to 546.2
+     - 347.9 to 349.9
+
+The top's slow Liberty view of run D's database gives 574.1 ps as the longest clock tree path on ``clk``.
+
+Both resets are synchronous and active low. ``rst_n`` must stay low for at least 16 ``clk`` cycles and ``cfg_rst_n``
+for at least 4 ``cfg_clk`` cycles. The AXI4-Lite port stays closed for 9 or 10 ``clk`` cycles after ``rst_n`` rises.
 
 Port budgets
 ------------
 
 The block meets these input and output delays, counted from the mean clock arrival at its registers: warped features
 400 ps, frame-1 features 450 ps, costs 400 ps, AXI4-Lite 1.0 ns (on ``cfg_clk``). Inputs are timed with a BUFx4
-driver, and outputs with 4 fF (costs, ``s_warp_tready``) or 8 fF (the rest) of load.
+driver, and outputs with 4 fF (costs, ``s_warp_tready``) or 8 fF (the rest) of load. The Liberty views carry the
+same arcs without the drivers.
 
 Power
 -----
 
+Sign-off puts the block at 178.1 mW for the bench's sustained workload, 148.2 mW of it in the eight tiles and six SRAMs
+(13.3 mW a tile). The static drop is 1.57% of the supply on VDD and 1.64% on VSS at the top (11.0 and 11.5 mV) and
+0.52% in each tile, against 2.0% and 1.0%.
+
 The M9 mesh is fed from bumps on a 50 um pitch for each rail, VSS offset by half a pitch. Each rail's M9 straps are
-1.8 um wide and 10 um apart, so that every bump of the grid lands on a strap of its own rail. The macro's share of the
-static IR drop is 2.0% of the supply for the top and 1.0% for each tile, counting 4 mW for each SRAM.
+1.8 um wide and 10 um apart, so that every bump of the grid lands on a strap of its own rail.
 
 Test
 ----
@@ -47,11 +73,50 @@ Test
 Full scan with 33 chains: ``scan_in[i]`` to ``scan_out[i]``, chains 0 to 31 on ``clk`` and chain 32 on ``cfg_clk``,
 at most 2,500 flops each. Shift runs at 100 MHz on both clocks with ``scan_en`` high, and capture uses the functional
 mode. ``scan_en`` changes only between shift and capture, with the clocks at the shift rate or stopped. The chains
-invert, since the kit's scan flops have only an inverted output.
+invert, since the kit's scan flops have only an inverted output. Every chain shifts in the final netlists (4 of 4 in the tile, 33 of 33 at the top).
 
 Views
 -----
 
-``make handoff`` collects, for each level, the GDS, the netlist, the SPEF and the SDC of both modes, and for the tile
-its LEF and its Liberty at the slow, fast and typical corners, each written in a session of its own. The SRAMs are the
-kit's ``fakeram7_256x256``, whose view is typical only, so timing that rests on it is an estimate.
+``make handoff`` writes every view from the final databases of one run into ``build/handoff/``. Each Liberty view is
+written in a session of its own that loads only its corner's libraries.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - level
+     - rests on
+   * - ``6_final.gds``
+     - both
+     - the routed and filled database; the top's GDS holds the tile's
+   * - ``6_final.v``, ``6_final.spef``
+     - both
+     - the routed database, extracted at one corner
+   * - ``func.sdc``, ``shift.sdc``
+     - both
+     - the block's constraints, with the port budgets
+   * - ``corr_tile.lef``, ``libra_corr.lef``
+     - both
+     - the routed database, pins and supply straps as drawn
+   * - ``*_slow.lib``, ``*_fast.lib``, ``*_typical.lib``
+     - both
+     - the routed database and its SPEF, each corner's cells; the SRAMs' typical view at every corner
+   * - ``accumulate_loops_{func,shift}_{slow,fast}.rpt``
+     - top
+     - flat timing of both levels with their SPEF
+
+``make top-views-compare`` sets the top's Liberty against its own timing on the same database and SPEF. On run D's
+databases the setup and hold of ``s_warp_tdata[0]`` and ``s_frame1_tdata[0]`` matched to 0.01 ps at both corners,
+and the clock-to-output of ``m_cost_tdata[0]`` to 0.9 ps. ``m_cost_tvalid`` read 11.4 ps early at SS and 5.8 ps early
+at FF (below).
+
+Estimates and what was not checked
+----------------------------------
+
+- The SRAMs are the kit's ``fakeram7_256x256``, whose timing and power views are typical only. The top's timing on
+  paths into and out of the SRAMs, its power and its static drop are estimates in that respect.
+- Sign-off's DRC deck draws 519 of the top's 2,592 windows, so a clean DRC result covers those windows.
+- The Liberty views of the top model each output's own wire as part of the outside load. ``m_cost_tvalid``, whose
+  port net holds about 3.8 fF of wire, reads up to 11 ps early in clock-to-output at the slow corner against the
+  block's own timing.

@@ -206,3 +206,14 @@ tile's database of that time, so they are estimates until the tile is routed.
      - 0 (519 windows)
      - 9,826 (top's own cells)
      - ``09_sliver_vias_and_leaf_groups.rst``
+   * - leaf group halves at their gate's depth, top's views, ``make -j2 signoff`` under the release bars (run E)
+     - both
+     - bcf16b8
+     - GDS, full sign-off (top FAIL on port skew 51.8 ps), own checks (flat skew 137.5 ps); taken back
+     - +8.0 (flat)
+     - 0
+     - -2.9 at SS, -0.0 at FF (flat)
+     - 0
+     - 0 (519 windows)
+     - 9,865 (top's own cells)
+     - ``10_group_halves_and_top_views.rst``

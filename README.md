@@ -7,23 +7,25 @@ correlation tile `corr_tile` sit inside the top level `libra_corr`, with six 256
 feeder, a cost merge and an AXI4-Lite register file on a half-rate clock. It is built in ASAP7 for 1.0 GHz at the
 slow corner (SS, 0.63 V, 100 C, OCV).
 
-![libra_corr placed](runs/libra_corr_placed.png)
+<img src="runs/libra_corr_routed.png" alt="libra_corr routed" width="560">
 
-The picture shows the placed top: the SRAM column in the west, the eight tiles in two rows facing the central channel,
-the feeder (green) at the channel's west end and beside each tile column, and the cost merge (red) in the east strip.
-The routed top is in `runs/libra_corr_routed.png`.
+The routed top of run D: the SRAM column in the west, the eight tiles in two rows facing the central channel, the
+cost merge in the east strip. The placed top, each unit in its own colour, is in `runs/libra_corr_placed.png`.
 
 ## Status
 
-**Both levels at SIGNOFF PASS; one own check open (flat clock skew).** The table's figures come from run D of
-`runs/09_sliver_vias_and_leaf_groups.rst`, one uninterrupted `make -j2 signoff NUM_CORES=12 SIGNOFF_FLAGS=--record`
-from a clean checkout of commit `79f7237`: tile SIGNOFF PASS (26 checks); at the top every check passed except four
-whose only failure was a row of `signoff/pending` with nothing left to cover (static drop, slack, clock slew,
-electrical). With those rows removed (commit `e81da27`), the top's sign-off on the same databases gave
-SIGNOFF PASS (28 checks). The own checks pass 9 of 11: flat timing at the slow corner misses the 100 ps clock skew in both modes
-(110.7 ps). Run D is the third attempt at the top's static drop, and it passes (1.57% VDD, 1.64% VSS against 2.0%).
-`make ci` passes from a fresh clone at commit `79f7237` (6 passed, 0 failed, 20 min); later commits change
-pending, docs and records only. The RTL is frozen at commit `8969139`.
+**Not signed off: both levels pass sign-off, and one own check, flat clock skew at SS, is open.** The figures below
+come from run D (run record "Top: VSS vias beside the first tile column, leaf groups off the macros, and run D"), one
+`make -j2 signoff NUM_CORES=12 SIGNOFF_FLAGS=--record` from a clean checkout of commit `79f7237`: tile SIGNOFF PASS
+(26 checks), top SIGNOFF PASS (28 checks, on the same databases after stale pending rows were removed), own checks 9
+of 11. The scripts that build the databases at the current commit are run D's (commit `08c02aa` took back the one
+tree change made since, and run E's placement came out identical to run D's), so run D is the best routed database.
+Release 1.0 has not been made.
+
+Run E (run record "Top: leaf group halves at their gate's depth, the top's hand-off views, and run E"), of commit
+`bcf16b8` under the release bars, tried a tree change aimed at the skew and made it worse: skew 137.5 ps at SS,
+insertion up to 598.3 ps, flat hold -2.9 ps at SS. Its tile passed sign-off under the release bars, and its top failed on port skew (51.8 ps against 50). `make ci` passes
+from a fresh clone at `bcf16b8` (6 passed, 0 failed, 18 min). The RTL is frozen at commit `8969139`.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -57,23 +59,27 @@ a failing test.
 
 Open at the top, in `signoff/pending`:
 
-- Flat clock skew at SS: 110.7 ps across the clk registers against 100 ps, in both modes. The early end is the cost
-  merge's queue registers (466.4 ps), the late end the feeder's lane registers (up to 577.1 ps), whose gates drive
-  groups on both sides of the east SRAM column and whose split groups hang one buffer lower than the rest. Sign-off's
-  own clock checks pass (port skew 49.5 ps). Record 09 gives the trial that moved it by about 5 ps and the next step.
+- Flat clock skew at SS: 110.7 ps across the clk registers against 100 ps, in both modes (run D). The early end is the
+  cost merge's queue registers (466.4 ps), the late end the 232 registers behind split leaf groups in the feeder's
+  lane gates (507 to 577 ps), which hang one buffer below their gate's other groups. Run E's change put the halves at
+  their gate's depth and moved the late end to 598.3 ps, because the tree step pads a gate by the mean of its
+  registers and leaves the spread between its level-1 buffers (55 ps in lane 1's f2 gate). Two changes have aimed at
+  the skew so far. Sign-off's own clock checks pass (port skew 49.5 ps).
 
 Known weaknesses:
 
-- The installed router does not route an ECO incrementally: with only the changed nets' wires removed it worked
-  through the whole die, kept about 430 markers and stopped on a pin of an untouched net (DRT-1231). So the ECO stage
-  removes every signal wire once anything has changed and routes the design again from the guides (69 minutes on
-  run A's database, converging as the flow's own routing does).
-- The top's repair keeps 20 ps of hold margin, which gave 20,291 hold buffers (15,306 in the tree step, 3,274 for the
-  shift mode, 1,711 at global route), against 8,926 with 10 ps on the earlier layout. Most sit on scan hops.
+- Release 1.0 is not made: the own checks do not all pass in any run, and `signoff run --release` has run only on
+  run E (tile SIGNOFF PASS with 27 checks, top SIGNOFF FAIL on port skew).
+- The installed router does not route an ECO incrementally, so the ECO stage removes every signal wire once anything
+  has changed and routes the design again (51 minutes in run E, converging as the flow's own routing does).
+- The top carries 20,423 hold buffers in run D (20,518 in run E) from the 20 ps hold margin, 65% of them on scan hops
+  inside one unit and 14% behind the stream input ports (`make top-hold-classes`, doc/design_review.rst).
+- The top's Liberty views model each output's own wire as part of the outside load, so `m_cost_tvalid` reads about
+  11 ps early in clock-to-output at SS against the block's own timing.
 - Sign-off's DRC deck ran on 519 of the top's 2,592 windows, as it draws them, so a clean result covers those.
 - The tile's 150 ps insertion cap of the plan holds without the 5% derate (144.6 ps) and is 1.8 ps over with it.
 - `warp_in` and `frame1_in` are two copies of one stream input that differ only in the row length, where one
-  module with a parameter would serve.
+  module with a parameter would serve. The RTL is frozen, so they stay.
 
 ## Using the repository
 
@@ -88,10 +94,11 @@ which judges everything the flow builds), OpenROAD-flow-scripts in `$FLOW_HOME`,
 | `make tile-final`, `make top-final` | each level to GDS |
 | `make top-eco` | the repair on the top's routed and extracted database ahead of fill, a stage of `top-final` |
 | `make tile-signoff` | the tile's full sign-off |
-| `make handoff`, `make -j2 signoff` | the hand-off views, and every level to GDS with sign-off and the own checks (`make own-checks` runs the latter alone); with `-j2` the tile's sign-off runs beside the top's flow; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`; runs repeat exactly at a fixed `NUM_CORES` (8 unless given) |
+| `make handoff`, `make -j2 signoff` | the hand-off views (GDS, LEF, Liberty at slow, fast and typical, netlist, SPEF and SDC of each level, and the flat accumulate-loop reports), and every level to GDS with sign-off, the own checks (`make own-checks` runs them alone), the top's views against its own timing and its hold buffers by class; with `-j2` the tile's sign-off runs beside the top's flow; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release bars in a run of its own; runs repeat exactly at a fixed `NUM_CORES` (8 unless given) |
 | `scripts/flat_timing.sh` | flat timing of both levels, with clock insertion and skew and the accumulate-loop report |
 | `scripts/scan_shift.sh` | scan shift simulation through every chain of a level's final netlist |
-| `make tile-image`, `make top-image` | layout pictures of the placed levels |
+| `make top-views-compare`, `make top-hold-classes` | the top's Liberty against its own timing at four ports; its hold buffers by path class and unit |
+| `make tile-image`, `make top-image`, `make top-layout-image` | layout pictures of the placed levels and of the routed top |
 
 The test command is `make ci`.
 
@@ -105,6 +112,6 @@ The test command is `make ci`.
 | `tests/` | generated cases, unit tests of the tile, feed and control sides, the four-state check |
 | `flow/` | constraints by mode and the Tcl flow of each level |
 | `signoff/` | sign-off configurations, with the specification's limits |
-| `doc/` | specification (`plan.rst`), interface note, design review |
+| `doc/` | specification (`plan.rst`), interface note, integration notes, design review |
 | `runs/` | table of runs and their records |
 | `scripts/` | own checks that sign-off does not make |
