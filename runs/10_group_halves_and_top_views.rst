@@ -160,12 +160,12 @@ The late end of run E is the feeder's lane 1 f2 gate. Its four level-1 buffers n
 group) on the far side of the east SRAM column, and its registers arrive 40 to 55 ps after those of its siblings. The
 tree step pads each gate to the common target by its registers' mean, so a spread inside one gate stays. Removing
 the extra level for the halves changed which groups each level-1 buffer drives and left one of them heavier and
-farther away. The hold miss is a scan hop inside ``u_job_control`` that the sign-off's timing with the tile's views
-passes (+9.1 ps at SS) and that the flat timing, with the tiles' own parasitics, misses by 2.9 ps.
+farther away. The hold miss is a scan hop inside ``u_job_control``. The top's sign-off reports +9.1 ps of hold at SS
+while the flat timing misses by 2.9 ps, and the cause of that difference was not read.
 
 Run E is worse than run D in every flat figure that failed, and its top failed sign-off on port skew, which run D
-passed at 49.5 ps, so commit 08c02aa takes abc2d6b back. The flow that builds
-the databases is then run D's again, and run D stays the best routed database. This is the second change aimed at the
+passed at 49.5 ps, so commit 08c02aa takes abc2d6b back. The flow that builds the databases is then run D's again,
+and run D stays the best routed database. This is the second change aimed at the
 skew (run D's split was the first, aimed at clock slew, and it moved the skew from 130.1 to 110.7 ps). Next: pad each
 level-1 buffer of a gate, not only the gate, to the common target, so that a gate's spread is balanced inside it, and
 judge it with the same register-by-register prediction against a routed run.
