@@ -3,9 +3,9 @@ LIBRA-CORR integration notes
 
 LIBRA-CORR is one hard macro, ``libra_corr``, with eight copies of the hardened ``corr_tile`` inside it. These notes
 give what the SoC needs to place, clock, power and test it. Ports, registers and their timing rules are in the
-LIBRA-CORR interface note. Every figure below comes from run D of the run record "Top: VSS vias beside the first tile column, leaf groups
-off the macros, and run D" (commit ``79f7237``), the best routed database so far, whose flow the current commit
-builds. No release run has passed yet, so the figures are not signed off.
+LIBRA-CORR interface note. Every figure below comes from run D of the run record "Top: VSS vias beside the first
+tile column, leaf groups off the macros, and run D" (commit ``79f7237``), the best routed database so far, whose
+flow the current commit builds. No release run has passed yet, so the figures are not signed off.
 
 Outline and pins
 ----------------
@@ -60,8 +60,8 @@ same arcs without the drivers.
 Power
 -----
 
-Sign-off puts the block at 178.1 mW for the bench's sustained workload, 148.2 mW of it in the eight tiles and six SRAMs
-(13.3 mW a tile). The static drop is 1.57% of the supply on VDD and 1.64% on VSS at the top (11.0 and 11.5 mV) and
+Sign-off puts the block at 178.1 mW for the bench's sustained workload, 148.2 mW of it in the eight tiles and six
+SRAMs (13.3 mW a tile). The static drop is 1.57% of the supply on VDD and 1.64% on VSS at the top (11.0 and 11.5 mV) and
 0.52% in each tile, against 2.0% and 1.0%.
 
 The M9 mesh is fed from bumps on a 50 um pitch for each rail, VSS offset by half a pitch. Each rail's M9 straps are
@@ -73,7 +73,8 @@ Test
 Full scan with 33 chains: ``scan_in[i]`` to ``scan_out[i]``, chains 0 to 31 on ``clk`` and chain 32 on ``cfg_clk``,
 at most 2,500 flops each. Shift runs at 100 MHz on both clocks with ``scan_en`` high, and capture uses the functional
 mode. ``scan_en`` changes only between shift and capture, with the clocks at the shift rate or stopped. The chains
-invert, since the kit's scan flops have only an inverted output. Every chain shifts in the final netlists (4 of 4 in the tile, 33 of 33 at the top).
+invert, since the kit's scan flops have only an inverted output. Every chain shifts in the final netlists (4 of 4 in
+the tile, 33 of 33 at the top).
 
 Views
 -----

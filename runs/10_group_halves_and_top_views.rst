@@ -83,8 +83,8 @@ Run E
 ``make -j2 signoff NUM_CORES=12 SIGNOFF_FLAGS=--release`` in a clean clone of bcf16b8. The first call carried
 ``--record --release`` and stopped at the tile's sign-off with ``SIGNOFF ERROR: CI and releases compare figures with
 the record; write it in a run of your own``, after the tile's flow and the top's synthesis. The same command without
-``--record`` was called again in that clone (12:59 to 13:36, then 13:38 to 17:37). The top's placement came out identical to run
-D's (``3_place.odb`` equal byte for byte).
+``--record`` was called again in that clone (12:59 to 13:36, then 13:38 to 17:37). The top's placement came out
+identical to run D's (``3_place.odb`` equal byte for byte).
 
 .. list-table::
    :header-rows: 1
@@ -173,7 +173,7 @@ judge it with the same register-by-register prediction against a routed run.
 What was not done
 -----------------
 
-- Release 1.0 was not made: run E failed its own checks and the top's sign-off, and ``signoff run --release`` was not run on run
-  D's databases (its top sign-off takes about an hour).
+- Release 1.0 was not made: run E failed its own checks and the top's sign-off, and ``signoff run --release`` was
+  not run on run D's databases (its top sign-off takes about an hour).
 - ``runs/signoff.csv`` keeps run D's figures, since run E ran under the release bars, which can't record.
 - The top's views were written from run E's databases and not from run D's.

@@ -24,8 +24,9 @@ Release 1.0 has not been made.
 
 Run E (run record "Top: leaf group halves at their gate's depth, the top's hand-off views, and run E"), of commit
 `bcf16b8` under the release bars, tried a tree change aimed at the skew and made it worse: skew 137.5 ps at SS,
-insertion up to 598.3 ps, flat hold -2.9 ps at SS. Its tile passed sign-off under the release bars, and its top failed on port skew (51.8 ps against 50). `make ci` passes
-from a fresh clone at `bcf16b8` (6 passed, 0 failed, 18 min). The RTL is frozen at commit `8969139`.
+insertion up to 598.3 ps, flat hold -2.9 ps at SS. Its tile passed sign-off under the release bars, and its top
+failed on port skew (51.8 ps against 50). `make ci` passes from a fresh clone at commit `e15ca1e` with an empty HOME
+(6 passed, 0 failed, 14 min); later commits change docs and records only. The RTL is frozen at commit `8969139`.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -64,7 +65,7 @@ Open at the top, in `signoff/pending`:
   lane gates (507 to 577 ps), which hang one buffer below their gate's other groups. Run E's change put the halves at
   their gate's depth and moved the late end to 598.3 ps, because the tree step pads a gate by the mean of its
   registers and leaves the spread between its level-1 buffers (55 ps in lane 1's f2 gate). Two changes have aimed at
-  the skew so far. Sign-off's own clock checks pass (port skew 49.5 ps).
+  the skew so far. Sign-off's own clock checks pass in run D (port skew 49.5 ps) and failed in run E (51.8 ps).
 
 Known weaknesses:
 
@@ -73,7 +74,7 @@ Known weaknesses:
 - The installed router does not route an ECO incrementally, so the ECO stage removes every signal wire once anything
   has changed and routes the design again (51 minutes in run E, converging as the flow's own routing does).
 - The top carries 20,423 hold buffers in run D (20,518 in run E) from the 20 ps hold margin, 65% of them on scan hops
-  inside one unit and 14% behind the stream input ports (`make top-hold-classes`, doc/design_review.rst).
+  inside one unit and 14% behind the stream input ports (`make top-hold-classes`, design review).
 - The top's Liberty views model each output's own wire as part of the outside load, so `m_cost_tvalid` reads about
   11 ps early in clock-to-output at SS against the block's own timing.
 - Sign-off's DRC deck ran on 519 of the top's 2,592 windows, as it draws them, so a clean result covers those.
