@@ -74,6 +74,12 @@ export SLEW_MARGIN = 20
 # Non-leaf clock nets, the trunk and H-tree among them, stay on M6 and M7.
 export MIN_CLK_ROUTING_LAYER = M6
 
+# ECO
+# The ECO stage pads the early clock units on the extracted arrivals (clock_balance.tcl) to this skew in ps at SS,
+# counted as the tree step counts it (late arrivals, the tiles by their view). The limit is 100 ps flat; the rest is
+# left for the routing that follows and for the difference between this count and flat timing.
+export CLOCK_BALANCE_SKEW = 80
+
 # FINISH
 # The tile's GDS is merged in. A tile that is not routed yet stops the GDS step.
 export ADDITIONAL_GDS = $(TILE_RESULTS)/6_final.gds

@@ -60,6 +60,15 @@ foreach net [$block getNets] {
 # HB1xp67 cells, whose routed slew reached 471 ps.
 set_dont_use $::env(DONT_USE_CELLS)
 global_route -start_incremental
+
+# CLOCK BALANCE
+# The pads go in after the incremental global route has started, so that it routes their nets, and ahead of the
+# repair, which then meets setup and hold with the clock as it will be.
+source $::env(FLOW_DIR)/libra_corr/clock_balance.tcl
+clock_balance $::env(CLOCK_BALANCE_SKEW)
+clock_balance_report
+report_eco "after clock balance"
+
 repair_design -verbose
 repair_timing -setup -setup_margin 5 -verbose
 repair_timing -hold -hold_margin 2 -verbose
@@ -86,6 +95,7 @@ foreach inst $changed {
   puts "eco: changed [$inst getName] [[$inst getMaster] getName]"
 }
 report_eco "after repair, routed wires of the changed nets estimated"
+clock_balance_report
 
 # Only the cells locked here are released: the macros keep the status that the floorplan gave them (run C's ECO
 # had left the SRAMs PLACED, and pdngen then refused the database).
