@@ -3,9 +3,10 @@ LIBRA-CORR integration notes
 
 LIBRA-CORR is one hard macro, ``libra_corr``, with eight copies of the hardened ``corr_tile`` inside it. These notes
 give what the SoC needs to place, clock, power and test it. Ports, registers and their timing rules are in the
-LIBRA-CORR interface note. Every figure below comes from run D of the run record "Top: VSS vias beside the first
-tile column, leaf groups off the macros, and run D" (commit ``79f7237``), the best routed database so far, whose
-flow the current commit builds. No release run has passed yet, so the figures are not signed off.
+LIBRA-CORR interface note. Every figure below comes from run G of the run record "Top: clock balance on the
+extracted arrivals, run G and release 1.0" (commit ``9aadaeb``), the release run of release 1.0. The block is not
+signed off: the top missed the 320 ps slew limit at one pin by 3.5 ps (323.5 ps at SS), and every other check of both
+levels and every own check passed.
 
 Outline and pins
 ----------------
@@ -25,7 +26,7 @@ Clocks and resets
 ``clk`` (1.0 GHz) and ``cfg_clk`` (500 MHz) must come from one generator with rising edges aligned. Every crossing
 inside is a timed path, so the SoC must not make the two asynchronous. The core clock's insertion must be at most
 595 ps from the ``clk`` pin to every register, with at most 100 ps of skew, to balance with the warp engine and the
-flow-update block. Run D's flat figures, with extracted parasitics of both levels, each pin taken midway between its
+flow-update block. Run G's flat figures, with extracted parasitics of both levels, each pin taken midway between its
 early and late arrival:
 
 .. list-table::
@@ -35,16 +36,17 @@ early and late arrival:
      - SS (ps)
      - FF (ps)
    * - 48,588 ``clk`` registers
-     - 466.4 to 577.1, skew 110.7 (over the 100 ps limit)
-     - 336.5 to 391.8, skew 55.3
+     - 498.6 to 576.7, skew 78.0
+     - 339.8 to 401.9, skew 62.2
    * - 6 SRAM clock pins
-     - 460.2 to 486.0
-     - 310.8 to 332.9
+     - 462.9 to 485.7
+     - 313.3 to 332.2
    * - 50 ``cfg_clk`` registers
-     - 544.3 to 546.2
-     - 347.9 to 349.9
+     - 544.2 to 546.0
+     - 347.7 to 349.7
 
-The top's slow Liberty view of run D's database gives 574.1 ps as the longest clock tree path on ``clk``.
+The top's slow Liberty view of run G's database gives 573.7 ps as the longest clock tree path on ``clk``. Sign-off's
+port skew on ``clk`` (port registers against the mean arrival) is 34.2 ps at SS, against 50 ps.
 
 Both resets are synchronous and active low. ``rst_n`` must stay low for at least 16 ``clk`` cycles and ``cfg_rst_n``
 for at least 4 ``cfg_clk`` cycles. The AXI4-Lite port stays closed for 9 or 10 ``clk`` cycles after ``rst_n`` rises.
@@ -60,8 +62,8 @@ same arcs without the drivers.
 Power
 -----
 
-Sign-off puts the block at 178.1 mW for the bench's sustained workload, 148.2 mW of it in the eight tiles and six
-SRAMs (13.3 mW a tile). The static drop is 1.57% of the supply on VDD and 1.64% on VSS at the top (11.0 and 11.5 mV) and
+Sign-off puts the block at 179.1 mW for the bench's sustained workload, 148.2 mW of it in the eight tiles and six
+SRAMs (13.3 mW a tile). The static drop is 1.79% of the supply on VDD and 1.64% on VSS at the top (12.5 and 11.5 mV) and
 0.52% in each tile, against 2.0% and 1.0%.
 
 The M9 mesh is fed from bumps on a 50 um pitch for each rail, VSS offset by half a pitch. Each rail's M9 straps are
@@ -107,9 +109,9 @@ written in a session of its own that loads only its corner's libraries.
      - top
      - flat timing of both levels with their SPEF
 
-``make top-views-compare`` sets the top's Liberty against its own timing on the same database and SPEF. On run D's
+``make top-views-compare`` sets the top's Liberty against its own timing on the same database and SPEF. On run G's
 databases the setup and hold of ``s_warp_tdata[0]`` and ``s_frame1_tdata[0]`` matched to 0.01 ps at both corners,
-and the clock-to-output of ``m_cost_tdata[0]`` to 0.9 ps. ``m_cost_tvalid`` read 11.4 ps early at SS and 5.8 ps early
+and the clock-to-output of ``m_cost_tdata[0]`` to 1.0 ps. ``m_cost_tvalid`` read 11.3 ps early at SS and 5.8 ps early
 at FF (below).
 
 Estimates and what was not checked

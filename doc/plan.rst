@@ -447,7 +447,10 @@ and one such group had its buffer legalised beside the SRAM, 40 um from half of 
 then 180 ps at TT. Each plain root gets a tree from the tree builder. Pads of BUFx4 are then placed ahead of each gate and each
 leaf buffer to bring every group to the mean arrival of the tiles' registers or the latest group, whichever is later,
 and the SRAM clock pins hang on the register tree 60 ps ahead of their neighbours, which covers the SRAMs' input hold.
-Scan chains are then ordered leaf by leaf (Scan below).
+Scan chains are then ordered leaf by leaf (Scan below). The placement estimate that these pads are chosen on reads the
+long trunk and feed wires slow and the leaf wires fast, so it ranks the regions otherwise than the extraction does.
+The ECO stage on the routed database therefore pads the early units once more on the extracted arrivals, to a floor
+80 ps below the latest register, ahead of its repair.
 
 The insertion budget is 30 ps for the port driver plus 1.05 x (275 ps for the 600 um to the farthest tile pin + 150 ps in
 the tile), about 475 ps against the specification's 595 ps, with skew under 100 ps across every core register (DR10).

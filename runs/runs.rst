@@ -217,3 +217,15 @@ tile's database of that time, so they are estimates until the tile is routed.
      - 0 (519 windows)
      - 9,865 (top's own cells)
      - ``10_group_halves_and_top_views.rst``
+   * - clock balance on the extracted arrivals in the ECO stage, clean ``make -j2 signoff`` under the release bars
+       (run G, release 1.0)
+     - both
+     - 9aadaeb
+     - GDS, full sign-off (tile PASS; top FAIL on one slew pin, 323.5 ps), own checks 11 of 11 (flat skew 78.0 ps)
+     - +1.4
+     - 0
+     - +21.3 at SS, +3.3 at FF (sign-off)
+     - 0
+     - 0 (519 windows)
+     - 9,856 (top's own cells)
+     - ``11_clock_balance_and_release.rst``

@@ -7,43 +7,42 @@ correlation tile `corr_tile` sit inside the top level `libra_corr`, with six 256
 feeder, a cost merge and an AXI4-Lite register file on a half-rate clock. It is built in ASAP7 for 1.0 GHz at the
 slow corner (SS, 0.63 V, 100 C, OCV).
 
-<img src="runs/libra_corr_routed.png" alt="libra_corr routed" width="560">
+<img src="runs/libra_corr_routed_run_g.png" alt="libra_corr routed" width="560">
 
-The routed top of run D: the SRAM column in the west, the eight tiles in two rows facing the central channel, the
-cost merge in the east strip. The placed top, each unit in its own colour, is in `runs/libra_corr_placed.png`.
+The routed top of run G: the SRAM column in the west, the eight tiles in two rows facing the central channel, the
+cost merge in the east strip.
 
 ## Status
 
-**Not signed off: both levels pass sign-off, and one own check, flat clock skew at SS, is open.** The figures below
-come from run D (run record "Top: VSS vias beside the first tile column, leaf groups off the macros, and run D"), one
-`make -j2 signoff NUM_CORES=12 SIGNOFF_FLAGS=--record` from a clean checkout of commit `79f7237`: tile SIGNOFF PASS
-(26 checks), top SIGNOFF PASS (28 checks, on the same databases after stale pending rows were removed), own checks 9
-of 11. The scripts that build the databases at the current commit are run D's (commit `08c02aa` took back the one
-tree change made since, and run E's placement came out identical to run D's), so run D is the best routed database.
-Release 1.0 has not been made.
+**Release 1.0, not signed off.** The figures come from run G (run record "Top: clock balance on the extracted
+arrivals, run G and release 1.0"), one `make -k -j2 signoff NUM_CORES=12 SIGNOFF_FLAGS=--release` from a clean
+checkout of commit `9aadaeb`, which ran `signoff run --release` on both levels:
 
-Run E (run record "Top: leaf group halves at their gate's depth, the top's hand-off views, and run E"), of commit
-`bcf16b8` under the release bars, tried a tree change aimed at the skew and made it worse: skew 137.5 ps at SS,
-insertion up to 598.3 ps, flat hold -2.9 ps at SS. Its tile passed sign-off under the release bars, and its top
-failed on port skew (51.8 ps against 50). `make ci` passes from a fresh clone at commit `e15ca1e` with an empty HOME
-(6 passed, 0 failed, 14 min); later commits change docs and records only. The RTL is frozen at commit `8969139`.
+- `corr_tile`: SIGNOFF PASS, 27 checks.
+- `libra_corr`: SIGNOFF FAIL, 28 checks passed and `electrical` failed on one pin, `u_cost_merge/queue[0].u_fifo/_1567_/A`
+  at 323.5 ps against the 320 ps slew limit at SS (in both modes). Every other check passed.
+- Own checks: 11 of 11 passed, flat clock skew among them (78.0 ps at SS against 100 ps).
 
-| target | specification | measured | run |
+`make ci` passes from a fresh clone at commit `9aadaeb` with an empty HOME (6 passed, 0 failed). Later commits change
+docs, records and the pending list only. The hand-off views (`make handoff`) come from run G's databases.
+
+| target | specification | measured in run G | from |
 |---|---|---|---|
 | band time | at most 5,760 cycles | 2,880 cycles (`PRODUCTS` = 4) | bench `test=workload` |
 | feed latency | at most 5 cycles | 5 cycles, asserted in every bench run | bench, all runs |
 | tile cells | 48,000 planned, 72,000 in synthesis | 36,531 after synthesis | tile sign-off |
-| top own cells | 26,000 planned, 39,000 in synthesis | 36,495 after synthesis | top sign-off |
+| top own cells | 26,000 planned, 39,000 in synthesis | 36,495 after synthesis; 63,752 placed with tree, repair and hold buffers | top sign-off |
 | setup at SS, 1.0 GHz, tile | slack at least 0 | +50.3 ps, routed and extracted | tile sign-off |
 | hold at FF, tile | slack at least 0 | +7.9 ps, routed and extracted | tile sign-off |
-| setup at SS, 1.0 GHz, top | slack at least 0 | +3.8 ps, routed and extracted (the tiles by their views); flat across both levels the same | top sign-off |
-| hold, top | slack at least 0 | +4.8 ps at FF and +22.8 ps at SS in both modes | top sign-off |
-| timing flat across tiles | met | setup +3.8 ps at SS; hold +14.5 ps at SS and +4.8 ps at FF (both modes); accumulate loops +274.2 ps at SS in every tile | flat timing |
-| core-clock insertion, skew | at most 595 ps, 100 ps | flat over all 48,588 clk registers: 466.4 to 577.1 ps, skew **110.7 ps** at SS (missed); 336.5 to 391.8 ps, skew 55.3 ps at FF | flat timing |
-| slew | at most 320 ps | 0 pins over; clock slew at most 54.7 ps at TT (limit 60) | top sign-off |
-| SLVT share | at most 35% a level | tile 20.8%, top 6.9%, routed | `scripts/slvt_share.py` |
+| setup at SS, 1.0 GHz, top | slack at least 0 | +1.4 ps, routed and extracted (the tiles by their views); flat across both levels the same | top sign-off, flat timing |
+| hold, top | slack at least 0 | +3.3 ps at FF, +21.3 ps at SS (sign-off); flat +3.3 ps at FF and +21.7 ps at SS, both modes | top sign-off, flat timing |
+| accumulate loops, flat | met | +274.2 ps at SS in every tile | flat timing |
+| core-clock insertion, skew | at most 595 ps, 100 ps | flat over all 48,588 clk registers: 498.6 to 576.7 ps, skew 78.0 ps at SS; 339.8 to 401.9 ps, skew 62.2 ps at FF | flat timing |
+| port skew | at most 50 ps from the mean | 34.2 ps at SS | top sign-off |
+| slew | at most 320 ps | **1 pin over at SS, 323.5 ps**; clock slew at most 54.7 ps at TT (limit 60) | top sign-off |
+| SLVT share | at most 35% a level | tile 20.8%, top 7.3%, routed | `scripts/slvt_share.py` |
 | DRC | no class of error beyond a stock block's | tile clean; top clean on the 519 windows that the deck draws | sign-off |
-| static IR drop | at most 3% (top 2.0%, tile 1.0%) | tile 0.52%; top 1.57% on VDD and 1.64% on VSS | sign-off |
+| static IR drop | at most 3% (top 2.0%, tile 1.0%) | tile 0.52%; top 1.79% on VDD and 1.64% on VSS | sign-off |
 | scan chains | every chain shifts | tile 4 of 4, top 33 of 33 in the final netlists | `scripts/scan_shift.sh` |
 | setup and hold uncertainty | 30 ps and 8 ps | in both levels' SDCs | sign-off |
 | port budgets | warp 400 ps, frame-1 450 ps, cost 400 ps, AXI4-Lite 1.0 ns | in the SDC, counted from the mean clock arrival | sign-off |
@@ -52,35 +51,31 @@ failed on port skew (51.8 ps against 50). `make ci` passes from a fresh clone at
 
 The SRAMs have only a typical timing view and a typical power view, so the top's setup and hold on paths into and
 out of the SRAMs, the top's power and the top's static drop (which counts each SRAM's view plus 4 mW) are estimates
-in that respect, as sign-off notes.
+in that respect.
 
-The RTL was frozen at commit `8969139`, after the last change that a report called for (the merge's own copy of the
-job geometry, from the fenced placement's worst paths). Any later RTL change needs a reason from a report, a review or
-a failing test.
+The RTL is frozen at commit `8969139`; a later RTL change needs a reason from a report, a review or a failing test.
 
-Open at the top, in `signoff/pending`:
+Open:
 
-- Flat clock skew at SS: 110.7 ps across the clk registers against 100 ps, in both modes (run D). The early end is the
-  cost merge's queue registers (466.4 ps), the late end the 232 registers behind split leaf groups in the feeder's
-  lane gates (507 to 577 ps), which hang one buffer below their gate's other groups. Run E's change put the halves at
-  their gate's depth and moved the late end to 598.3 ps, because the tree step pads a gate by the mean of its
-  registers and leaves the spread between its level-1 buffers (55 ps in lane 1's f2 gate). Two changes have aimed at
-  the skew so far. Sign-off's own clock checks pass in run D (port skew 49.5 ps) and failed in run E (51.8 ps).
+- Top slew: one pin at 323.5 ps against 320 ps at SS (`signoff/pending`). Its net, a single-load wire from a
+  placement repeater in the merge's queue 0, changed its route in the ECO stage's full reroute, after the repair that
+  reads the old route's extraction. Next: a slew margin in that repair, or a second repair after the reroute.
 
 Known weaknesses:
 
-- Release 1.0 is not made: the own checks do not all pass in any run, and `signoff run --release` has run only on
-  run E (tile SIGNOFF PASS with 27 checks, top SIGNOFF FAIL on port skew).
 - The installed router does not route an ECO incrementally, so the ECO stage removes every signal wire once anything
-  has changed and routes the design again (51 minutes in run E, converging as the flow's own routing does).
-- The top carries 20,423 hold buffers in run D (20,518 in run E) from the 20 ps hold margin, 65% of them on scan hops
-  inside one unit and 14% behind the stream input ports (`make top-hold-classes`, design review).
+  has changed and routes the design again (39 of the stage's 43 minutes in run G).
+- The top carries 20,423 hold buffers in run G from the 20 ps hold margin, most on scan hops inside one unit
+  (`make top-hold-classes`; design review, finding IR4).
 - The top's Liberty views model each output's own wire as part of the outside load, so `m_cost_tvalid` reads about
   11 ps early in clock-to-output at SS against the block's own timing.
 - Sign-off's DRC deck ran on 519 of the top's 2,592 windows, as it draws them, so a clean result covers those.
 - The tile's 150 ps insertion cap of the plan holds without the 5% derate (144.6 ps) and is 1.8 ps over with it.
-- `warp_in` and `frame1_in` are two copies of one stream input that differ only in the row length, where one
-  module with a parameter would serve. The RTL is frozen, so they stay.
+- `warp_in` and `frame1_in` are two copies of one stream input that differ only in the row length. The RTL is frozen,
+  so they stay.
+- `runs/signoff.csv`, which the release bars compare with, holds run D's figures.
+
+The history of the runs, with the records that decided the design, is in `runs/runs.rst`.
 
 ## Using the repository
 
@@ -93,7 +88,7 @@ which judges everything the flow builds), OpenROAD-flow-scripts in `$FLOW_HOME`,
 | `make ci` | the landing checks, as `.ci/run` calls them: sign-off of the sources, bench, coverage and mutants, the model's test, the four-state reset check, the tile through global placement and the top through floorplan with their flow and floorplan checks, and sign-off's early checks of both levels |
 | `bash tb/run_bench.sh` | the testbench's runs on the RTL |
 | `make tile-final`, `make top-final` | each level to GDS |
-| `make top-eco` | the repair on the top's routed and extracted database ahead of fill, a stage of `top-final` |
+| `make top-eco` | the clock balance and repair on the top's routed and extracted database ahead of fill, a stage of `top-final` |
 | `make tile-signoff` | the tile's full sign-off |
 | `make handoff`, `make -j2 signoff` | the hand-off views (GDS, LEF, Liberty at slow, fast and typical, netlist, SPEF and SDC of each level, and the flat accumulate-loop reports), and every level to GDS with sign-off, the own checks (`make own-checks` runs them alone), the top's views against its own timing and its hold buffers by class; with `-j2` the tile's sign-off runs beside the top's flow; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release bars in a run of its own; runs repeat exactly at a fixed `NUM_CORES` (8 unless given) |
 | `scripts/flat_timing.sh` | flat timing of both levels, with clock insertion and skew and the accumulate-loop report |
