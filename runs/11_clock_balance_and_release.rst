@@ -121,7 +121,9 @@ Trial on run D's routed database (``5_2_route.odb`` with the ECO stage's extract
      - 296 pads ahead of 225 units (all four taps two each)
      - 304 (2 slew buffers, 2 hold buffers, 4 resized)
 
-The wires of changed nets are estimated there. One pad measured 21.4 ps ahead of a tap. Legalisation with every
+The wires of changed nets are estimated there. The stage's report gives the earliest register at exactly the floor
+after the balance and after the repair; whether a unit sits there or the report reads a stale arrival was not
+checked, and run G's flat figures below are the measure. One pad measured 21.4 ps ahead of a tap. Legalisation with every
 other cell locked placed all of them (largest move 10.3 um). Moving run D's flat arrivals (both SPEFs, midway between
 early and late) by each unit's pads at 19 to 22 ps a pad predicted a flat range from 497.0 ps (19 ps a pad) or 500.0 ps
 (22 ps) to 577.1 ps at the slow corner, skew 77.1 to 80.2 ps, with the latest register unchanged; the insertion

@@ -74,6 +74,8 @@ Known weaknesses:
 - `warp_in` and `frame1_in` are two copies of one stream input that differ only in the row length. The RTL is frozen,
   so they stay.
 - `runs/signoff.csv`, which the release bars compare with, holds run D's figures.
+- The clock balance's own report gives the earliest register at exactly its floor (533.8 ps) after the balance and
+  after the repair; whether it reads a stale arrival was not checked. Flat timing is the measure (78.0 ps in run G).
 
 The history of the runs, with the records that decided the design, is in `runs/runs.rst`.
 
