@@ -266,5 +266,11 @@ while every other check of both levels and every own check passed. The flat cloc
 Next: give the ECO stage's repair a slew margin, so that nets within a few percent of the limit are mended ahead of
 the reroute, or a second repair on the rerouted database, and one more clean run.
 
+After the release run, ``signoff run signoff/libra_corr.toml --record`` ran on its own on run G's databases and wrote
+the top's figures to ``runs/signoff.csv`` (setup +1.4 ps, hold +3.3 ps, power 179.1 mW, cell area 9,856 um2); its
+verdict was the same, SIGNOFF FAIL on the one slew pin with 27 checks passed. The tile's recorded figures are
+unchanged.
+
 ``make ci`` passed from a fresh clone of commit 9aadaeb with an empty HOME (6 passed, 0 failed, 22 minutes at
-``NUM_CORES=3``).
+``NUM_CORES=3``), and from a fresh clone of commit c1f29c2, which changes docs, records and the pending list
+only (6 passed, 0 failed, 15 minutes).

@@ -23,8 +23,8 @@ checkout of commit `9aadaeb`, which ran `signoff run --release` on both levels:
   at 323.5 ps against the 320 ps slew limit at SS (in both modes). Every other check passed.
 - Own checks: 11 of 11 passed, flat clock skew among them (78.0 ps at SS against 100 ps).
 
-`make ci` passes from a fresh clone at commit `9aadaeb` with an empty HOME (6 passed, 0 failed). Later commits change
-docs, records and the pending list only. The hand-off views (`make handoff`) come from run G's databases.
+`make ci` passes from fresh clones at commits `9aadaeb` and `c1f29c2` with an empty HOME (6 passed, 0 failed). Commits
+after `9aadaeb` change docs, records, the pending list and `runs/signoff.csv` (run G's figures) only. The hand-off views (`make handoff`) come from run G's databases.
 
 | target | specification | measured in run G | from |
 |---|---|---|---|
@@ -73,7 +73,6 @@ Known weaknesses:
 - The tile's 150 ps insertion cap of the plan holds without the 5% derate (144.6 ps) and is 1.8 ps over with it.
 - `warp_in` and `frame1_in` are two copies of one stream input that differ only in the row length. The RTL is frozen,
   so they stay.
-- `runs/signoff.csv`, which the release bars compare with, holds run D's figures.
 - The clock balance's own report gives the earliest register at exactly its floor (533.8 ps) after the balance and
   after the repair; whether it reads a stale arrival was not checked. Flat timing is the measure (78.0 ps in run G).
 
