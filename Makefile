@@ -132,13 +132,22 @@ top-route: top-cts
 # filled database, which the flow's finish reads. Extraction runs in a session of its own, because it drops the
 # router's patches.
 top-eco: top-route
-	$(MAKE) --no-print-directory $(TOP_RESULTS)/5_4_eco.odb
+	$(MAKE) --no-print-directory $(TOP_RESULTS)/5_5_eco_vt.odb
 
 $(TOP_RESULTS)/5_4_eco.odb: $(TOP_RESULTS)/5_2_route.odb flow/$(TOP)/eco.tcl flow/$(TOP)/eco_extract.tcl \
 		flow/$(TOP)/clock_balance.tcl
 	rm -f $@
 	$(call orfs,$(TOP)) run RUN_SCRIPT=$(CURDIR)/flow/$(TOP)/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	$(call orfs,$(TOP)) run RUN_SCRIPT=$(CURDIR)/flow/$(TOP)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+
+# The threshold-voltage swap on the ECO's extracted result: a pin that the ECO's reroute left over its slew or
+# capacitance limit gets a faster flavour of its driver, with no cell moved and no wire changed.
+$(TOP_RESULTS)/5_5_eco_vt.odb: $(TOP_RESULTS)/5_4_eco.odb flow/$(TOP)/eco_vt.tcl flow/$(TOP)/eco_extract.tcl \
+		flow/common/shift_mode.tcl
+	rm -f $@
+	$(call orfs,$(TOP)) run RUN_SCRIPT=$(CURDIR)/flow/$(TOP)/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_eco_vt_extract \
+		ECO_EXTRACT_ODB=5_4_eco.odb ECO_EXTRACT_SPEF=5_5_eco_vt_before.spef
+	$(call orfs,$(TOP)) run RUN_SCRIPT=$(CURDIR)/flow/$(TOP)/eco_vt.tcl RUN_LOG_NAME_STEM=5_5_eco_vt
 	cp $@ $(TOP_RESULTS)/5_route.odb
 
 # Fill, final report and the GDS, which needs the tile's own GDS

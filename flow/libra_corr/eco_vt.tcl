@@ -1,0 +1,184 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_4_eco.odb 5_1_grt.sdc
+
+# THRESHOLD-VOLTAGE SWAP ON THE ROUTED ECO DATABASE
+# The ECO stage repairs on the extraction of the routed database and then routes every signal net again from the
+# guides, so a wire can come out longer than the one that the repair read. This stage reads the extraction of the
+# ECO's own result (eco_extract.tcl, run on 5_4_eco.odb) and mends each pin over its slew or capacitance limit by
+# giving the net's driver a faster threshold-voltage flavour of the same cell (R to L to SL). The flavours share
+# outline, pins and metal and differ only in the implant layers, so no cell moves and no wire changes: fill and
+# routing stay as the ECO left them. A pin that no swap mends is listed, and sign-off judges it.
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(OBJECTS_DIR)/5_5_eco_vt_before.spef
+}
+set ::clock_tree_built 1
+read_sdc $::env(BLOCK_SDC)
+set_propagated_clock [all_clocks]
+source $::env(FLOW_DIR)/common/shift_mode.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+
+# The violators are read from the report of the limit checks. Every line of it must be understood: a header, a
+# rule or a violating pin; any other line stops the stage.
+proc eco_vt_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || $line in {"max slew" "max capacitance"} || [regexp {^-+$} $line] ||
+        [regexp {^Pin\s+Limit\s+(Slew|Cap)\s+Slack$} $line]} {
+      continue
+    }
+    if {[regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\(VIOLATED\)$} $line -> pin limit value slack]} {
+      lappend pins [list $pin $limit $value $slack]
+      continue
+    }
+    error "eco_vt: line of the limit report not understood: '$line'"
+  }
+  return $pins
+}
+
+# Worst slack of each mode and corner, in ps.
+proc eco_vt_slacks {} {
+  set slacks [dict create]
+  foreach corner {slow fast} {
+    dict set slacks "func setup $corner" [sta::worst_slack -max -corner $corner]
+    dict set slacks "func hold $corner" [sta::worst_slack -min -corner $corner]
+  }
+  read_shift_sdc $::env(SHIFT_SDC)
+  foreach corner {slow fast} {
+    dict set slacks "shift hold $corner" [sta::worst_slack -min -corner $corner]
+  }
+  release_shift_sdc
+  read_sdc $::env(BLOCK_SDC)
+  set_propagated_clock [all_clocks]
+  return $slacks
+}
+
+proc eco_vt_report {when slacks violators} {
+  set text {}
+  dict for {key value} $slacks {
+    lappend text "$key [format %.1f $value]"
+  }
+  puts "eco_vt: $when: [join $text {, }] ps; [llength $violators] pins over their limit"
+  foreach v $violators {
+    lassign $v pin limit value slack
+    puts "eco_vt: $when: over limit: $pin limit $limit value $value slack $slack"
+  }
+}
+
+# The faster flavours of a master, fastest last: R, then L, then SL. Only masters with the same outline and pins
+# qualify, and none that the flow bars.
+proc eco_vt_faster {master} {
+  set name [$master getName]
+  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $name -> base flavour]} {
+    return {}
+  }
+  set order {R L SL}
+  set faster {}
+  set db [ord::get_db]
+  set pins [lsort [lmap mterm [$master getMTerms] {$mterm getName}]]
+  foreach f [lrange $order [expr {[lsearch $order $flavour] + 1}] end] {
+    set other [$db findMaster "$base$f"]
+    if {$other eq "NULL"} {
+      continue
+    }
+    if {[$other getWidth] != [$master getWidth] || [$other getHeight] != [$master getHeight] ||
+        [lsort [lmap mterm [$other getMTerms] {$mterm getName}]] ne $pins} {
+      continue
+    }
+    set barred 0
+    foreach pattern $::env(DONT_USE_CELLS) {
+      if {[string match $pattern "$base$f"]} {
+        set barred 1
+      }
+    }
+    if {$barred || ![llength [get_lib_cells -quiet "*/$base$f"]]} {
+      continue
+    }
+    lappend faster "$base$f"
+  }
+  return $faster
+}
+
+proc eco_vt_driver {pin_name} {
+  set pin [get_pins -quiet $pin_name]
+  if {![llength $pin]} {
+    set pin [get_ports -quiet $pin_name]
+  }
+  if {![llength $pin]} {
+    error "eco_vt: pin $pin_name not found"
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {![llength $net]} {
+    error "eco_vt: pin $pin_name has no net"
+  }
+  set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $drivers] != 1} {
+    return {}
+  }
+  return [get_cells -of_objects $drivers]
+}
+
+set slacks_before [eco_vt_slacks]
+set violators [eco_vt_violators]
+eco_vt_report "before" $slacks_before $violators
+
+set block [ord::get_db_block]
+set swapped {}
+set unmended {}
+foreach v $violators {
+  lassign $v pin_name
+  # A pin whose net an earlier swap has mended is passed over.
+  if {[lsearch -index 0 -exact [eco_vt_violators] $pin_name] < 0} {
+    continue
+  }
+  set cell [eco_vt_driver $pin_name]
+  if {$cell eq ""} {
+    lappend unmended "$pin_name (no single cell driver)"
+    continue
+  }
+  set inst [sta::sta_to_db_inst $cell]
+  set master [$inst getMaster]
+  set original [$master getName]
+  set mended 0
+  foreach candidate [eco_vt_faster $master] {
+    replace_cell $cell $candidate
+    set still [lsearch -index 0 -exact [eco_vt_violators] $pin_name]
+    # A swap counts only when it mends the pin and leaves every worst slack at or above the smaller of its value
+    # before the stage and zero.
+    set slacks [eco_vt_slacks]
+    set worse 0
+    dict for {key value} $slacks {
+      if {$value < min([dict get $slacks_before $key], 0.0)} {
+        set worse 1
+      }
+    }
+    if {$still < 0 && !$worse} {
+      set mended 1
+      lappend swapped [list [get_full_name $cell] $original $candidate $pin_name]
+      break
+    }
+  }
+  if {!$mended} {
+    if {[[$inst getMaster] getName] ne $original} {
+      replace_cell $cell $original
+    }
+    lappend unmended "$pin_name (driver [get_full_name $cell] $original)"
+  }
+}
+
+foreach s $swapped {
+  lassign $s name from to pin
+  puts "eco_vt: swapped $name $from -> $to for $pin"
+}
+foreach u $unmended {
+  puts "eco_vt: not mended: $u"
+}
+set slacks_after [eco_vt_slacks]
+set violators_after [eco_vt_violators]
+eco_vt_report "after" $slacks_after $violators_after
+report_check_types -max_slew -max_capacitance -violators
+puts "eco_vt: [llength $swapped] drivers swapped, [llength $violators_after] pins over their limit after the stage"
+orfs_write_db $::env(RESULTS_DIR)/5_5_eco_vt.odb
