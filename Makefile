@@ -210,7 +210,7 @@ top-hold-classes: top-final
 # sign-off's early checks of both levels.
 .PHONY: ci ci-function ci-model ci-xcheck ci-flow ci-top-flow ci-early
 
-CI_STEPS := ci-function ci-model ci-xcheck ci-flow ci-top-flow ci-early
+CI_STEPS := ci-function ci-model ci-xcheck ci-eco ci-flow ci-top-flow ci-early
 
 # Every step runs even after one has failed, and the count of each closes the run.
 ci:
@@ -231,6 +231,10 @@ ci-model:
 
 ci-xcheck:
 	bash tests/xcheck/run.sh
+
+# The threshold-voltage swap stage's report parser, on a good report and on one with a line it does not know.
+ci-eco:
+	$(OPENROAD) -exit -no_init -no_splash tests/eco/eco_vt_parser.tcl
 
 ci-flow:
 	$(call orfs,$(TILE)) 3_3_place_gp
