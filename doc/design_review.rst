@@ -142,12 +142,12 @@ The latest review of the implementation listed five findings. Each is given belo
      - closed
    * - IR3
      - The integration notes gave insertion figures from an older run than the README.
-     - The notes take every figure from one named run, the same as the README's: run G, the release run.
+     - The notes take every figure from one named run, the same as the README's: run H, the release run of release 1.1.
      - closed
    * - IR4
      - The top carries about 20,000 hold buffers against 36,495 cells of its own logic, from a 20 ps hold margin set
        for every path.
-     - ``make top-hold-classes`` counts them by path class and unit. Run G's final top (the release run, as run D's)
+     - ``make top-hold-classes`` counts them by path class and unit. Run H's final top (the release run, as runs D and G)
        holds 20,423, all BUFx2: 13,337
        on scan hops inside one unit, 2,917 behind the stream input ports, 1,770
        shared by a scan hop and a functional path, 1,195 on functional paths inside the top, 502 into or out of a

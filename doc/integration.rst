@@ -3,10 +3,9 @@ LIBRA-CORR integration notes
 
 LIBRA-CORR is one hard macro, ``libra_corr``, with eight copies of the hardened ``corr_tile`` inside it. These notes
 give what the SoC needs to place, clock, power and test it. Ports, registers and their timing rules are in the
-LIBRA-CORR interface note. Every figure below comes from run G of the run record "Top: clock balance on the
-extracted arrivals, run G and release 1.0" (commit ``9aadaeb``), the release run of release 1.0. The block is not
-signed off: the top missed the 320 ps slew limit at one pin by 3.5 ps (323.5 ps at SS), and every other check of both
-levels and every own check passed.
+LIBRA-CORR interface note. Every figure below comes from run H of the run record "Top: threshold-voltage swap after
+the ECO, run H and release 1.1" (commit ``36a9e50``), the release run of release 1.1, whose final databases the
+hand-off views come from. Both levels pass sign-off under the release bars, and every own check passes.
 
 Outline and pins
 ----------------
@@ -26,7 +25,7 @@ Clocks and resets
 ``clk`` (1.0 GHz) and ``cfg_clk`` (500 MHz) must come from one generator with rising edges aligned. Every crossing
 inside is a timed path, so the SoC must not make the two asynchronous. The core clock's insertion must be at most
 595 ps from the ``clk`` pin to every register, with at most 100 ps of skew, to balance with the warp engine and the
-flow-update block. Run G's flat figures, with extracted parasitics of both levels, each pin taken midway between its
+flow-update block. Run H's flat figures, with extracted parasitics of both levels, each pin taken midway between its
 early and late arrival:
 
 .. list-table::
@@ -45,7 +44,7 @@ early and late arrival:
      - 544.2 to 546.0
      - 347.7 to 349.7
 
-The top's slow Liberty view of run G's database gives 573.7 ps as the longest clock tree path on ``clk``. Sign-off's
+The top's slow Liberty view of run H's database gives 573.7 ps as the longest clock tree path on ``clk``. Sign-off's
 port skew on ``clk`` (port registers against the mean arrival) is 34.2 ps at SS, against 50 ps.
 
 Both resets are synchronous and active low. ``rst_n`` must stay low for at least 16 ``clk`` cycles and ``cfg_rst_n``
@@ -109,7 +108,7 @@ written in a session of its own that loads only its corner's libraries.
      - top
      - flat timing of both levels with their SPEF
 
-``make top-views-compare`` sets the top's Liberty against its own timing on the same database and SPEF. On run G's
+``make top-views-compare`` sets the top's Liberty against its own timing on the same database and SPEF. On run H's
 databases the setup and hold of ``s_warp_tdata[0]`` and ``s_frame1_tdata[0]`` matched to 0.01 ps at both corners,
 and the clock-to-output of ``m_cost_tdata[0]`` to 1.0 ps. ``m_cost_tvalid`` read 11.3 ps early at SS and 5.8 ps early
 at FF (below).

@@ -229,3 +229,16 @@ tile's database of that time, so they are estimates until the tile is routed.
      - 0 (519 windows)
      - 9,856 (top's own cells)
      - ``11_clock_balance_and_release.rst``
+   * - threshold-voltage swap after the ECO stage, clean ``make -j2 signoff`` under the release bars (run H,
+       release 1.1)
+     - both
+     - 36a9e50
+     - GDS, full sign-off (tile PASS; top PASS, 29 checks, in a second run on the same databases once the stale pending
+       row was removed), own checks 11 of 11
+     - +1.4
+     - 0
+     - +21.3 at SS, +3.3 at FF (sign-off)
+     - 0
+     - 0 (519 windows)
+     - 9,856 (top's own cells)
+     - ``12_vt_swap_and_release.rst``

@@ -9,24 +9,27 @@ slow corner (SS, 0.63 V, 100 C, OCV).
 
 <img src="runs/libra_corr_routed_run_g.png" alt="libra_corr routed" width="560">
 
-The routed top of run G: the SRAM column in the west, the eight tiles in two rows facing the central channel, the
-cost merge in the east strip.
+The routed top: the SRAM column in the west, the eight tiles in two rows facing the central channel, the cost merge
+in the east strip. The picture drawn from run H's GDS is byte-identical to run G's, whose file it is.
 
 ## Status
 
-**Release 1.0, not signed off.** The figures come from run G (run record "Top: clock balance on the extracted
-arrivals, run G and release 1.0"), one `make -k -j2 signoff NUM_CORES=12 SIGNOFF_FLAGS=--release` from a clean
-checkout of commit `9aadaeb`, which ran `signoff run --release` on both levels:
+**Release 1.1, signed off at both levels.** The figures come from run H (run record "Top: threshold-voltage swap after the ECO, run H and
+release 1.1"), one `make -k -j2 signoff NUM_CORES=12 SIGNOFF_FLAGS=--release` from a clean checkout of commit
+`36a9e50`, which ran `signoff run --release` on both levels:
 
 - `corr_tile`: SIGNOFF PASS, 27 checks.
-- `libra_corr`: SIGNOFF FAIL, 28 checks passed and `electrical` failed on one pin, `u_cost_merge/queue[0].u_fifo/_1567_/A`
-  at 323.5 ps against the 320 ps slew limit at SS (in both modes). Every other check passed.
+- `libra_corr`: 28 checks passed, and `electrical` failed only on its pending row, under which nothing failed: no pin
+  is over its slew or capacitance limit. With the row removed (commit `c0bb7bf`), `signoff run --release` on run H's
+  top databases gave SIGNOFF PASS, 29 checks.
 - Own checks: 11 of 11 passed, flat clock skew among them (78.0 ps at SS against 100 ps).
 
-`make ci` passes from fresh clones at commits `9aadaeb` and `c1f29c2` with an empty HOME (6 passed, 0 failed). Commits
-after `9aadaeb` change docs, records, the pending list and `runs/signoff.csv` (run G's figures) only. The hand-off views (`make handoff`) come from run G's databases.
+`make ci` passes from a fresh clone at commit `834ae04` with an empty HOME (7 passed, 0 failed). Commits after
+`36a9e50` add a CI step and change docs, records and the pending list only. The hand-off views (`make handoff`) come
+from run H's databases. `runs/signoff.csv` holds run G's figures, which run H repeats (its power differs by less than
+0.01 mW).
 
-| target | specification | measured in run G | from |
+| target | specification | measured in run H | from |
 |---|---|---|---|
 | band time | at most 5,760 cycles | 2,880 cycles (`PRODUCTS` = 4) | bench `test=workload` |
 | feed latency | at most 5 cycles | 5 cycles, asserted in every bench run | bench, all runs |
@@ -39,7 +42,7 @@ after `9aadaeb` change docs, records, the pending list and `runs/signoff.csv` (r
 | accumulate loops, flat | met | +274.2 ps at SS in every tile | flat timing |
 | core-clock insertion, skew | at most 595 ps, 100 ps | flat over all 48,588 clk registers: 498.6 to 576.7 ps, skew 78.0 ps at SS; 339.8 to 401.9 ps, skew 62.2 ps at FF | flat timing |
 | port skew | at most 50 ps from the mean | 34.2 ps at SS | top sign-off |
-| slew | at most 320 ps | **1 pin over at SS, 323.5 ps**; clock slew at most 54.7 ps at TT (limit 60) | top sign-off |
+| slew | at most 320 ps | 0 pins over; worst 318.5 ps at SS; clock slew at most 54.7 ps at TT (limit 60) | top sign-off |
 | SLVT share | at most 35% a level | tile 20.8%, top 7.3%, routed | `scripts/slvt_share.py` |
 | DRC | no class of error beyond a stock block's | tile clean; top clean on the 519 windows that the deck draws | sign-off |
 | static IR drop | at most 3% (top 2.0%, tile 1.0%) | tile 0.52%; top 1.79% on VDD and 1.64% on VSS | sign-off |
@@ -55,17 +58,17 @@ in that respect.
 
 The RTL is frozen at commit `8969139`; a later RTL change needs a reason from a report, a review or a failing test.
 
-Open:
-
-- Top slew: one pin at 323.5 ps against 320 ps at SS (`signoff/pending`). Its net, a single-load wire from a
-  placement repeater in the merge's queue 0, changed its route in the ECO stage's full reroute, after the repair that
-  reads the old route's extraction. Next: a slew margin in that repair, or a second repair after the reroute.
+Open: nothing at either level. Every sign-off check and every own check passes in run H.
 
 Known weaknesses:
 
 - The installed router does not route an ECO incrementally, so the ECO stage removes every signal wire once anything
-  has changed and routes the design again (39 of the stage's 43 minutes in run G).
-- The top carries 20,423 hold buffers in run G from the 20 ps hold margin, most on scan hops inside one unit
+  has changed and routes the design again (41 of the stage's 45 minutes in run H). A wire can then come out longer
+  than the one that the repair read; the threshold-voltage swap after it mends such a pin only where a faster flavour
+  of the driver exists and keeps every worst slack, and otherwise lists the pin for sign-off.
+- The slew margin is thin: the worst pin at SS is 318.5 ps against 320 ps, in the cost merge's queues, whose nets sat
+  within a few ps of the limit in runs D, G and H.
+- The top carries 20,423 hold buffers in run H from the 20 ps hold margin, most on scan hops inside one unit
   (`make top-hold-classes`; design review, finding IR4).
 - The top's Liberty views model each output's own wire as part of the outside load, so `m_cost_tvalid` reads about
   11 ps early in clock-to-output at SS against the block's own timing.
@@ -73,8 +76,6 @@ Known weaknesses:
 - The tile's 150 ps insertion cap of the plan holds without the 5% derate (144.6 ps) and is 1.8 ps over with it.
 - `warp_in` and `frame1_in` are two copies of one stream input that differ only in the row length. The RTL is frozen,
   so they stay.
-- The clock balance's own report gives the earliest register at exactly its floor (533.8 ps) after the balance and
-  after the repair; whether it reads a stale arrival was not checked. Flat timing is the measure (78.0 ps in run G).
 
 The history of the runs, with the records that decided the design, is in `runs/runs.rst`.
 
@@ -86,10 +87,10 @@ which judges everything the flow builds), OpenROAD-flow-scripts in `$FLOW_HOME`,
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks, as `.ci/run` calls them: sign-off of the sources, bench, coverage and mutants, the model's test, the four-state reset check, the tile through global placement and the top through floorplan with their flow and floorplan checks, and sign-off's early checks of both levels |
+| `make ci` | the landing checks, as `.ci/run` calls them: sign-off of the sources, bench, coverage and mutants, the model's test, the four-state reset check, the threshold-voltage swap stage's report parser on a good and a bad report, the tile through global placement and the top through floorplan with their flow and floorplan checks, and sign-off's early checks of both levels |
 | `bash tb/run_bench.sh` | the testbench's runs on the RTL |
 | `make tile-final`, `make top-final` | each level to GDS |
-| `make top-eco` | the clock balance and repair on the top's routed and extracted database ahead of fill, a stage of `top-final` |
+| `make top-eco` | the clock balance and repair on the top's routed and extracted database ahead of fill, then the threshold-voltage swap on the repaired database's extraction (no cell moved, no wire changed), stages of `top-final` |
 | `make tile-signoff` | the tile's full sign-off |
 | `make handoff`, `make -j2 signoff` | the hand-off views (GDS, LEF, Liberty at slow, fast and typical, netlist, SPEF and SDC of each level, and the flat accumulate-loop reports), and every level to GDS with sign-off, the own checks (`make own-checks` runs them alone), the top's views against its own timing and its hold buffers by class; with `-j2` the tile's sign-off runs beside the top's flow; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release bars in a run of its own; runs repeat exactly at a fixed `NUM_CORES` (8 unless given) |
 | `scripts/flat_timing.sh` | flat timing of both levels, with clock insertion and skew and the accumulate-loop report |
