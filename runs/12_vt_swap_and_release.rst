@@ -42,7 +42,7 @@ every line of the limit report and stops on one it does not know; ``tests/eco/ec
 ``ci-eco``) feeds it a good report and one with an unknown line, and fails when the parser is made to pass over
 unknown lines (seen once).
 
-Trial on run G's ECO database (``5_4_eco.odb``, 4 threads, 4 minutes with the extraction):
+Trial on run G's ECO database (``5_4_eco.odb``, 4 threads; extraction 35 seconds, swap session 4 minutes):
 
 - before: setup +1.4 ps at SS; hold +21.1 ps at SS and +3.3 ps at FF (func), +21.7 and +3.3 ps (shift); 1 pin over
   its limit, ``_1567_/A`` at 323.50 ps.
@@ -134,5 +134,10 @@ levels. The tile passed in that run; the top passed in the second ``--release`` 
 the pending row that the first run found stale was removed. Every own check passed. Both levels are signed off under
 the release bars. The hand-off views in ``build/handoff/`` come from run H's final databases.
 
+After the release runs, ``signoff run signoff/libra_corr.toml --record`` ran alone on run H's top databases, 05:11
+to 05:52 UTC: SIGNOFF PASS, 28 checks passed (the record check not applicable, as it writes). It wrote 17 figures to
+``runs/signoff.csv``, and the file came out unchanged: the rounded figures of run H equal run G's.
+
 ``make ci`` passed from a fresh clone of commit 834ae04 (36a9e50 with the CI step ``ci-eco``) with an empty HOME:
-7 passed, 0 failed, 17 minutes at ``NUM_CORES=2`` beside run H.
+7 passed, 0 failed, 17 minutes at ``NUM_CORES=2`` beside run H; and from a fresh clone of the release commit
+f538fee: 7 passed, 0 failed, 20 minutes at ``NUM_CORES=2`` beside the top's record run.

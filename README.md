@@ -24,10 +24,10 @@ release 1.1"), one `make -k -j2 signoff NUM_CORES=12 SIGNOFF_FLAGS=--release` fr
   top databases gave SIGNOFF PASS, 29 checks.
 - Own checks: 11 of 11 passed, flat clock skew among them (78.0 ps at SS against 100 ps).
 
-`make ci` passes from a fresh clone at commit `834ae04` with an empty HOME (7 passed, 0 failed). Commits after
+`make ci` passes from fresh clones at commits `834ae04` and `f538fee` with an empty HOME (7 passed, 0 failed). Commits after
 `36a9e50` add a CI step and change docs, records and the pending list only. The hand-off views (`make handoff`) come
-from run H's databases. `runs/signoff.csv` holds run G's figures, which run H repeats (its power differs by less than
-0.01 mW).
+from run H's databases. `signoff run --record` on run H's top databases, in a run of its own, passed (28 checks) and
+wrote `runs/signoff.csv` unchanged: its rounded figures equal run G's.
 
 | target | specification | measured in run H | from |
 |---|---|---|---|
