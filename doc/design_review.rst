@@ -142,18 +142,24 @@ The latest review of the implementation listed five findings. Each is given belo
      - closed
    * - IR3
      - The integration notes gave insertion figures from an older run than the README.
-     - The notes take every figure from one named run, the same as the README's: run H, the release run of release 1.1.
+     - The notes take every figure from one named run, the same as the README's: run I, the release run of release
+       1.1.1, whose figures equal those of run H (release 1.1).
      - closed
    * - IR4
      - The top carries about 20,000 hold buffers against 36,495 cells of its own logic, from a 20 ps hold margin set
        for every path.
-     - ``make top-hold-classes`` counts them by path class and unit. Run H's final top (the release run, as runs D and G)
-       holds 20,423, all BUFx2: 13,337
+     - ``make top-hold-classes`` counts them by path class and unit. Run I's final top (the release run, as runs D, G
+       and H) holds 20,423, all BUFx2: 13,337
        on scan hops inside one unit, 2,917 behind the stream input ports, 1,770
        shared by a scan hop and a functional path, 1,195 on functional paths inside the top, 502 into or out of a
        tile, 468 on scan hops between units and the rest at SRAM pins and scan ports. By unit, 8,625 sit inside the
-       cost merge and 4,716 inside the feeder. Recovering them, with a margin
-       by path class or scan hops reordered within each leaf, is later work.
+       cost merge and 4,716 inside the feeder. Cause of the scan hops' share: the kit's Liberty gives each SI pin a
+       hold check without a condition on SE beside two conditioned on it, so with ``scan_en`` held at 0 the tree
+       step's functional repair repairs every scan hop at the functional margin of 20 ps. A trial from run H's
+       placement to global route that left the SI pins to the shift repair at 15 ps had 10,970 hold buffers against
+       19,711, with setup, wire length and overflow unchanged, and about 80 SI pins predicted for the ECO stage's
+       repair (run record "Run I: the release's sign-off inside one clean run, and a trial on the scan hops' hold
+       buffers"). Routing, the ECO stage and sign-off of that change are later work; the flow is unchanged.
      - open
    * - IR5
      - ``warp_in`` and ``frame1_in`` are two copies of one stream input that differ only in the row length.

@@ -3,9 +3,11 @@ LIBRA-CORR integration notes
 
 LIBRA-CORR is one hard macro, ``libra_corr``, with eight copies of the hardened ``corr_tile`` inside it. These notes
 give what the SoC needs to place, clock, power and test it. Ports, registers and their timing rules are in the
-LIBRA-CORR interface note. Every figure below comes from run H of the run record "Top: threshold-voltage swap after
-the ECO, run H and release 1.1" (commit ``36a9e50``), the release run of release 1.1, whose final databases the
-hand-off views come from. Both levels pass sign-off under the release bars, and every own check passes.
+LIBRA-CORR interface note. Every figure below comes from run I of the run record "Run I: the release's sign-off
+inside one clean run, and a trial on the scan hops' hold buffers" (commit ``6ee4996``), the release run of release
+1.1.1, whose final databases the hand-off views come from. Both levels pass sign-off under the release bars inside
+that one run, and every own check passes. Run I's databases and figures equal those of run H (record "Top:
+threshold-voltage swap after the ECO, run H and release 1.1", commit ``36a9e50``), which made release 1.1.
 
 Outline and pins
 ----------------
@@ -25,7 +27,7 @@ Clocks and resets
 ``clk`` (1.0 GHz) and ``cfg_clk`` (500 MHz) must come from one generator with rising edges aligned. Every crossing
 inside is a timed path, so the SoC must not make the two asynchronous. The core clock's insertion must be at most
 595 ps from the ``clk`` pin to every register, with at most 100 ps of skew, to balance with the warp engine and the
-flow-update block. Run H's flat figures, with extracted parasitics of both levels, each pin taken midway between its
+flow-update block. Run I's flat figures, with extracted parasitics of both levels, each pin taken midway between its
 early and late arrival:
 
 .. list-table::
@@ -44,7 +46,7 @@ early and late arrival:
      - 544.2 to 546.0
      - 347.7 to 349.7
 
-The top's slow Liberty view of run H's database gives 573.7 ps as the longest clock tree path on ``clk``. Sign-off's
+The top's slow Liberty view of run I's database gives 573.7 ps as the longest clock tree path on ``clk``. Sign-off's
 port skew on ``clk`` (port registers against the mean arrival) is 34.2 ps at SS, against 50 ps.
 
 Both resets are synchronous and active low. ``rst_n`` must stay low for at least 16 ``clk`` cycles and ``cfg_rst_n``
@@ -108,7 +110,7 @@ written in a session of its own that loads only its corner's libraries.
      - top
      - flat timing of both levels with their SPEF
 
-``make top-views-compare`` sets the top's Liberty against its own timing on the same database and SPEF. On run H's
+``make top-views-compare`` sets the top's Liberty against its own timing on the same database and SPEF. On run I's
 databases the setup and hold of ``s_warp_tdata[0]`` and ``s_frame1_tdata[0]`` matched to 0.01 ps at both corners,
 and the clock-to-output of ``m_cost_tdata[0]`` to 1.0 ps. ``m_cost_tvalid`` read 11.3 ps early at SS and 5.8 ps early
 at FF (below).

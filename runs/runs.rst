@@ -242,3 +242,26 @@ tile's database of that time, so they are estimates until the tile is routed.
      - 0 (519 windows)
      - 9,856 (top's own cells)
      - ``12_vt_swap_and_release.rst``
+   * - release run: one clean ``make -j2 signoff`` under the release bars (run I, release 1.1.1)
+     - both
+     - 6ee4996
+     - GDS, full sign-off (tile PASS, 27 checks; top PASS, 29 checks, inside the run), own checks 11 of 11; every
+       database byte-identical to run H's
+     - +1.4
+     - 0
+     - +21.3 at SS, +3.3 at FF (sign-off)
+     - 0
+     - 0 (519 windows)
+     - 9,856 (top's own cells)
+     - ``13_release_run_and_scan_hold_trial.rst``
+   * - trial from run H's placement: scan hops out of the functional hold repair, shift repair at 15 ps
+     - top
+     - 6ee4996 with the trial's change
+     - global route
+     - 0 (+20.8 at global route)
+     - 0
+     - 4 SI pins under 0 at FF (worst -19.8), left to the ECO stage
+     - 0
+     - not run
+     - 10,970 hold buffers against run H's 19,711 at global route
+     - ``13_release_run_and_scan_hold_trial.rst``

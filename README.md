@@ -10,26 +10,28 @@ slow corner (SS, 0.63 V, 100 C, OCV).
 <img src="runs/libra_corr_routed_run_g.png" alt="libra_corr routed" width="560">
 
 The routed top: the SRAM column in the west, the eight tiles in two rows facing the central channel, the cost merge
-in the east strip. The picture drawn from run H's GDS is byte-identical to run G's, whose file it is.
+in the east strip. The picture was drawn from run G's GDS; run H's drew byte-identical, and run I's GDS holds the
+same records as run H's apart from dates.
 
 ## Status
 
-**Release 1.1, signed off at both levels.** The figures come from run H (run record "Top: threshold-voltage swap after the ECO, run H and
-release 1.1"), one `make -k -j2 signoff NUM_CORES=12 SIGNOFF_FLAGS=--release` from a clean checkout of commit
-`36a9e50`, which ran `signoff run --release` on both levels:
+**Release 1.1.1, signed off at both levels.** The figures come from run I (run record "Run I: the release's
+sign-off inside one clean run, and a trial on the scan hops' hold buffers"), one
+`make -k -j2 signoff NUM_CORES=12 SIGNOFF_FLAGS=--release` from a clean checkout of commit `6ee4996`, which ran
+`signoff run --release` on both levels inside the one run:
 
 - `corr_tile`: SIGNOFF PASS, 27 checks.
-- `libra_corr`: 28 checks passed, and `electrical` failed only on its pending row, under which nothing failed: no pin
-  is over its slew or capacitance limit. With the row removed (commit `c0bb7bf`), `signoff run --release` on run H's
-  top databases gave SIGNOFF PASS, 29 checks.
+- `libra_corr`: SIGNOFF PASS, 29 checks.
 - Own checks: 11 of 11 passed, flat clock skew among them (78.0 ps at SS against 100 ps).
 
-`make ci` passes from fresh clones at commits `834ae04` and `f538fee` with an empty HOME (7 passed, 0 failed). Commits after
-`36a9e50` add a CI step and change docs, records and the pending list only. The hand-off views (`make handoff`) come
-from run H's databases. `signoff run --record` on run H's top databases, in a run of its own, passed (28 checks) and
-wrote `runs/signoff.csv` unchanged: its rounded figures equal run G's.
+Run I's databases and hand-off views are byte-identical to those of run H, which made release 1.1 (commit `f538fee`),
+apart from the dates inside the SPEF and GDS files; in run H the top passed only in a second `--release` run, once a
+stale pending row was removed. Commits after `6ee4996` change the README, records and docs
+only. The hand-off views (`make handoff`) come from run I's databases. `runs/signoff.csv` holds the top's figures as
+`signoff run --record` last wrote them, on run H's databases; run I's figures equal them, and its record check passed
+against them. `make ci` passes from fresh clones with an empty HOME (7 passed, 0 failed; last at commit `f538fee`).
 
-| target | specification | measured in run H | from |
+| target | specification | measured in run I | from |
 |---|---|---|---|
 | band time | at most 5,760 cycles | 2,880 cycles (`PRODUCTS` = 4) | bench `test=workload` |
 | feed latency | at most 5 cycles | 5 cycles, asserted in every bench run | bench, all runs |
@@ -58,18 +60,22 @@ in that respect.
 
 The RTL is frozen at commit `8969139`; a later RTL change needs a reason from a report, a review or a failing test.
 
-Open: nothing at either level. Every sign-off check and every own check passes in run H.
+Open: nothing at either level. Every sign-off check and every own check passes in run I.
 
 Known weaknesses:
 
 - The installed router does not route an ECO incrementally, so the ECO stage removes every signal wire once anything
-  has changed and routes the design again (41 of the stage's 45 minutes in run H). A wire can then come out longer
+  has changed and routes the design again (43 of the stage's 48 minutes in run I). A wire can then come out longer
   than the one that the repair read; the threshold-voltage swap after it mends such a pin only where a faster flavour
   of the driver exists and keeps every worst slack, and otherwise lists the pin for sign-off.
 - The slew margin is thin: the worst pin at SS is 318.5 ps against 320 ps, in the cost merge's queues, whose nets sat
-  within a few ps of the limit in runs D, G and H.
-- The top carries 20,423 hold buffers in run H from the 20 ps hold margin, most on scan hops inside one unit
-  (`make top-hold-classes`; design review, finding IR4).
+  within a few ps of the limit in runs D, G, H and I.
+- The top carries 20,423 hold buffers in run I, 13,337 of them on scan hops inside one unit (`make top-hold-classes`;
+  design review, finding IR4). The kit's Liberty checks an SI pin's hold also with `scan_en` at 0, so the functional
+  repair gives every scan hop the 20 ps margin meant for functional paths. A trial to global route that leaves the SI
+  pins to the shift repair at 15 ps had 10,970 hold buffers against 19,711, with setup and overflow unchanged (run
+  record "Run I: the release's sign-off inside one clean run, and a trial on the scan hops' hold buffers"); it has
+  not been routed or signed off, and the flow is unchanged.
 - The top's Liberty views model each output's own wire as part of the outside load, so `m_cost_tvalid` reads about
   11 ps early in clock-to-output at SS against the block's own timing.
 - Sign-off's DRC deck ran on 519 of the top's 2,592 windows, as it draws them, so a clean result covers those.
