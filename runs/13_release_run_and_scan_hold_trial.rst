@@ -27,10 +27,11 @@ f538fee it changes the README and a record only, and ``signoff/pending`` is empt
 The top's placed, tree, routed, ECO and swap databases (``3_place.odb``, ``4_cts.odb``, ``5_2_route.odb``,
 ``5_4_eco.odb``, ``5_5_eco_vt.odb``), its final database, netlist, DEF, abstract and three Liberty views, and the
 tile's final database, netlist, abstract and Liberty views came out byte-identical to run H's. ``5_1_grt.odb`` again
-differs in its bytes with the same wire length (1,010,957 um), the SPEF files differ only in the date in their header,
-and the GDS files of both levels only in the dates of the library and cell header records (read record by record). The threshold-voltage swap made the same one swap as in run H. The flat
-timing reports, the accumulate-loop reports, the views compare (24 arcs) and the hold classes (20,423 of 63,752 cells)
-differ from run H's only in the paths of the files that they name.
+differs in its bytes with the same wire length (1,010,957 um). The SPEF files differ only in the date in their header,
+and the GDS files of both levels only in the dates of the library and cell header records (compared record by record).
+The threshold-voltage swap made the same one swap as in run H. The flat timing reports, the accumulate-loop reports,
+the views compare (24 arcs) and the hold classes (20,423 of 63,752 cells) differ from run H's only in the paths of the
+files that they name.
 
 So the databases, views and figures of release 1.1 now come from one clean run in which both levels pass sign-off
 under the release bars. The hand-off views in ``build/handoff/`` come from run I.
@@ -43,12 +44,15 @@ dates inside the SPEF and GDS files); what it adds is that both levels passed si
 one clean ``make -j2 signoff`` of its flow, with every own check passing. The release commit differs from 6ee4996 in
 the README, the design review, the integration notes and the records only.
 
+``make ci`` passed from a fresh clone of the release commit fac2c4f with an empty HOME: 7 passed, 0 failed, 16
+minutes at ``NUM_CORES=12`` on an idle machine (10:24 to 10:40 UTC).
+
 Scan hops' hold buffers: cause
 ------------------------------
 
 ``make top-hold-classes`` counts 13,337 of run H's 20,423 hold buffers on scan hops inside one unit (a register's
-output to the next register's SI pin, with no logic between). Three readings of run H's databases, each in a session
-with one corner loaded, give the cause:
+output to the next register's SI pin, with no logic between). The kit's Liberty and three readings of run H's
+databases, each timing session with one corner loaded, give the cause:
 
 - The kit's Liberty gives each SDFH cell's SI pin three hold checks: two conditioned on SE (``when : "(D * SE)"`` and
   ``"(!D * SE)"``) and one without a condition. With ``scan_en`` held at 0 by the functional SDC, the unconditioned
@@ -57,8 +61,8 @@ with one corner loaded, give the cause:
   it inserted 3,432 more, and the repair at global route 821. The scan hops thus get the 20 ps margin that was set
   for the functional paths, whose estimate and extraction part by up to 22 ps.
 - On run H's final database with sign-off's extraction (shift mode), the 10,410 buffer chains on scan hops inside one
-  unit hold 13,368 buffers, each chain counted whole. With each chain's own delay taken off its hop's hold slack, 9,058 chains (10,391 buffers)
-  would still meet hold at both FF and SS; the median hop would keep +14.3 ps at FF.
+  unit hold 13,368 buffers, each chain counted whole. With each chain's own delay taken off its hop's hold slack,
+  9,058 chains (10,391 buffers) would still meet hold at both FF and SS; the median hop would keep +14.3 ps at FF.
 - Hop by hop, the final shift hold slack at FF against the tree step's placement estimate moves by -0.2 ps at the
   median, -11.4 ps at the 5th percentile and -20.4 ps at worst (SS: -0.3, -18.9 and -30.5 ps). Against the global
   route estimate, over all 13,750 SI pins: -1.0 ps at the median, -12.9 ps at the 5th percentile and -20.1 ps at the
@@ -122,17 +126,18 @@ The functional SDC and the sign-off configuration are unchanged: sign-off still 
      - 299
 
 The hold buffer counts are the cells that the repairs name ``hold*`` in the global route's database. The prediction
-adds run H's own change from global route to the final extraction, pin by pin, to the trial's slack at global
-route; it is an estimate, since the trial's cells and wires differ from run H's after global route. With the shift
-repair at 20 ps the repair stopped short (RSZ-0064, worst -33.6 ps on the estimate), so that margin does not serve
-without the functional repair's share. With only the shift margin lowered, the functional repair still buffers every
-hop, which saves 1,795 buffers.
+adds run H's own change from global route to the final extraction, pin by pin, to the trial's slack at global route;
+it is an estimate, since the trial's cells and wires differ from run H's after global route. With the shift repair at
+20 ps the repair stopped short (RSZ-0064, worst -33.6 ps on the estimate), so that margin does not serve without the
+functional repair's share. With only the shift margin lowered, the functional repair still buffers every hop, which
+saves 1,795 buffers.
 
-The candidate is the third row: 8,741 fewer hold buffers at global route (44%, about 637 um2 of BUFx2, 6.5% of the
-top's cell area), with setup, wire length and overflow unchanged, and about 80 SI pins for the ECO stage's repair,
-against 304 cells changed there in run H. It was judged at global route only; detailed routing, the ECO stage and
-sign-off of it are later work, and the flow stays as run I ran it.
+The candidate is the row "SI out, shift margin 15 ps": 8,741 fewer hold buffers at global route (44%, about 637 um2 of
+BUFx2, 6.5% of the top's cell area), with setup, wire length and overflow unchanged, and about 80 SI pins for the ECO
+stage's repair, against the 304 cells (296 of them clock pads) that the ECO stage changed in runs G, H and I. It was
+judged at global route only; detailed routing, the ECO stage and sign-off of it are later work, and the flow stays as
+run I ran it.
 
-Not done: no detailed route, ECO or sign-off of a trial; TT was not read in the analysis (SS and FF bound hold at
-sign-off in every run so far); the 1,770 buffers that a scan hop shares with a functional path are left to the
-functional repair in the trial and were not counted apart.
+Not done: no detailed route, ECO or sign-off of a trial; TT was not read in the analysis (at sign-off, TT's hold
+slack, +11.2 ps in run I, lay between SS's and FF's); the 1,770 buffers that a scan hop shares with a functional path
+are left to the functional repair in the trial and were not counted apart.

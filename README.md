@@ -29,7 +29,8 @@ apart from the dates inside the SPEF and GDS files; in run H the top passed only
 stale pending row was removed. Commits after `6ee4996` change the README, records and docs
 only. The hand-off views (`make handoff`) come from run I's databases. `runs/signoff.csv` holds the top's figures as
 `signoff run --record` last wrote them, on run H's databases; run I's figures equal them, and its record check passed
-against them. `make ci` passes from fresh clones with an empty HOME (7 passed, 0 failed; last at commit `f538fee`).
+against them. `make ci` passes from fresh clones with an empty HOME (7 passed, 0 failed; last at the release commit
+`fac2c4f`, 16 minutes at `NUM_CORES=12`).
 
 | target | specification | measured in run I | from |
 |---|---|---|---|
