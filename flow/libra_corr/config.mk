@@ -69,8 +69,13 @@ export SHIFT_SDC = $(FLOW_DIR)/libra_corr/shift.sdc
 export SETUP_SLACK_MARGIN = 20
 export HOLD_SLACK_MARGIN = 20
 export SLEW_MARGIN = 20
+# Scan hops are repaired in the shift mode only. From the tree step's estimate to sign-off's extraction their hold at
+# FF moved by -11.4 ps at the 5th percentile and -16.3 ps at the 1st, so 15 ps leaves about one hop in a hundred to the
+# ECO stage's repair.
+export SHIFT_HOLD_SLACK_MARGIN = 15
 
 # ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/common/grt_scan_hold.tcl
 # Non-leaf clock nets, the trunk and H-tree among them, stay on M6 and M7.
 export MIN_CLK_ROUTING_LAYER = M6
 

@@ -307,9 +307,10 @@ set ::clock_tree_built 1
 read_sdc $::env(BLOCK_SDC)
 estimate_parasitics -placement
 
-# Every scan hop is a flop-to-flop path with no logic, so the chains between padded branches take a hold buffer each,
-# more than the resizer's default share of the design.
-repair_timing_helper -max_buffer_percent 50
+# Scan hops are flop-to-flop paths with no logic, so the chains between padded branches take many hold buffers, more
+# than the resizer's default share of the design. The functional repair leaves them to the shift repair below.
+source $::env(FLOW_DIR)/common/scan_hold.tcl
+without_scan_hold {repair_timing_helper -max_buffer_percent 50}
 
 # SHIFT REPAIR
 # The functional SDC holds scan_en constant, so neither its fanout nor the chains' hold is repaired above. Both are
@@ -320,7 +321,7 @@ estimate_parasitics -placement
 repair_design_helper
 detailed_placement -max_displacement {2000 400}
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 50 -verbose
+repair_timing -hold -hold_margin $::env(SHIFT_HOLD_SLACK_MARGIN) -max_buffer_percent 50 -verbose
 release_shift_sdc
 read_sdc $::env(BLOCK_SDC)
 
