@@ -189,10 +189,12 @@ top-image: top-place
 top-cts-image: top-cts
 	$(call stage_image,$(TOP),4_cts)
 
-# The routed layout, drawn from the GDS on its routing layers
+# The routed top, its units, tiles and SRAMs drawn over the top's own routing from the GDS
 top-layout-image: top-final
-	$(PYTHON_EXE) flow/libra_corr/layout_image.py $(TOP_RESULTS)/6_final.gds \
-		$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp build/$(TOP)/$(TOP)_routed.png
+	IMAGE_ODB=$(TOP_RESULTS)/6_final.odb IMAGE_BOXES=build/$(TOP)/$(TOP)_final.boxes \
+		$(OPENROAD) -exit -no_init -no_splash flow/common/save_image.tcl
+	$(PYTHON_EXE) flow/libra_corr/routed_image.py $(TOP_RESULTS)/6_final.gds \
+		$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp build/$(TOP)/$(TOP)_final.boxes build/$(TOP)/$(TOP)_routed.png
 
 # Hold buffers of the top by path class and by unit, one line a buffer in the list
 HOLD_ODB ?= $(TOP_RESULTS)/6_final.odb
