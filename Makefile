@@ -206,6 +206,15 @@ top-hold-classes: top-final
 		$(OPENROAD) -exit -no_init -no_splash -threads 4 scripts/hold_buffers.tcl > $(HOLD_OUT)/classes.log 2>&1; \
 		status=$$?; cat $(HOLD_OUT)/classes.log; exit $$status
 
+# The same count for the tile. Its cells outside the element instances are counted under the unit "top".
+TILE_HOLD_OUT ?= build/tile_hold_classes
+.PHONY: tile-hold-classes
+tile-hold-classes: tile-final
+	mkdir -p $(TILE_HOLD_OUT)
+	HOLD_ODB=$(abspath $(TILE_RESULTS))/6_final.odb HOLD_DESIGN=$(TILE) HOLD_LIST=$(abspath $(TILE_HOLD_OUT))/buffers.tsv \
+		$(OPENROAD) -exit -no_init -no_splash -threads 4 scripts/hold_buffers.tcl > $(TILE_HOLD_OUT)/classes.log 2>&1; \
+		status=$$?; cat $(TILE_HOLD_OUT)/classes.log; exit $$status
+
 # CI
 # Sign-off of the sources and bench, the model's own test, the four-state reset check, the tile through global
 # placement and the top through floorplan, each held to its constraints, macros, supplies and floorplan rules, and

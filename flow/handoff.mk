@@ -43,12 +43,12 @@ top-views-compare: handoff-top
 
 # SIGN-OFF
 # Every level from its own flow to GDS, the sign-off command on each, the project's own checks, the top's views against
-# its own timing and its hold buffers by path class.
+# its own timing and both levels' hold buffers by path class.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures (commit the file).
 # SIGNOFF_FLAGS=--release applies the release bars, which hold the figures to the committed file, so the two flags
 # go to separate runs.
 SIGNOFF_FLAGS ?=
-signoff: signoff-tile signoff-top own-checks top-views-compare top-hold-classes
+signoff: signoff-tile signoff-top own-checks top-views-compare top-hold-classes tile-hold-classes
 
 signoff-tile: handoff-tile
 	signoff run signoff/$(TILE).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TILE)
