@@ -208,8 +208,9 @@ foreach entry [lrange [lsort -real -decreasing -index 0 $latest] 0 9] {
 }
 puts "clock tree: tiles' mean [format %.1f $tile_mean] ps, target [format %.1f $target] ps"
 
-# The pads are of the tree's own SLVT flavour, so that they keep their share of the delay at the fast corner.
-set pad_master BUFx4_ASAP7_75t_SL
+# The pads are of the tree's own SLVT flavour, so that they keep their share of the delay at the fast corner. Each
+# pad drives one pin, and a BUFx2 chain gives the delay of a BUFx4 chain for about two thirds of the power.
+set pad_master BUFx2_ASAP7_75t_SL
 set pad_count 0
 proc pad {iterm master count} {
   set inst [$iterm getInst]
@@ -226,7 +227,7 @@ proc late {unit target} {
 }
 
 # One pad's delay is measured ahead of the cfg_clk root, whose short tree always needs padding. Every root then takes
-# the pads that all of its units need, and the units take the rest in up to three rounds, since a pad's delay
+# the pads that all of its units need, and the units take the rest, each in up to three rounds, since a pad's delay
 # varies with what it drives.
 set config_input [lindex [dict get $roots clock_config_root] 0]
 set before [mean_arrival [list $config_input]]
@@ -236,13 +237,23 @@ set pad_delay [expr {[mean_arrival [list $config_input]] - $before}]
 incr pad_count
 puts "clock tree: one $pad_master pad adds [format %.1f $pad_delay] ps"
 
-dict for {root entry} $roots {
-  lassign $entry input units
-  set least [tcl::mathfunc::min {*}[lmap unit $units {late $unit $target}]]
-  set count [expr {int(floor($least / $pad_delay))}]
-  if {$count > 0} {
-    pad $input $pad_master $count
-    incr pad_count $count
+# The measured pad drives a BUFx24 and a pad inside a chain is faster, so one pass leaves each root short and every
+# unit below it would take the shortfall again. The roots therefore take up to three rounds of their own first.
+for {set round 0} {$round < 3} {incr round} {
+  estimate_parasitics -placement
+  set added 0
+  dict for {root entry} $roots {
+    lassign $entry input units
+    set least [tcl::mathfunc::min {*}[lmap unit $units {late $unit $target}]]
+    set count [expr {int(floor($least / $pad_delay))}]
+    if {$count > 0} {
+      pad $input $pad_master $count
+      incr added $count
+    }
+  }
+  incr pad_count $added
+  if {!$added} {
+    break
   }
 }
 for {set round 0} {$round < 3} {incr round} {
