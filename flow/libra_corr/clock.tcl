@@ -200,11 +200,11 @@ foreach iterm $gate_pins {
 
 # FEEDS
 # The west region hangs on one buffer fed from the trunk stage nearest the corner of the trunk, so that the trunk
-# carries one more load there. The first column's roots hang on it too, since their registers spread west into the
-# buffers' area and need a deep tree. The merge is the farthest region from the pin, so a line of its own leaves the
-# trunk ahead of the root and runs east along the channel, to arrive ahead of the H-tree. Its gate roots take the
-# line one stage early, because each gate has a tree of its own below it. The other channel roots hang on the branch
-# above their tap.
+# carries one more load there. The merge is the farthest region from the pin, so a line of its own leaves the trunk
+# ahead of the root and runs east along the channel, to arrive ahead of the H-tree. Its gate roots take the line one
+# stage early, because each gate has a tree of its own below it. The channel roots hang on the branch above their
+# tap, the first column's too. On the west buffer the first column's lane registers shared only two trunk stages with
+# the channels that they feed in the far column, and the rest of the trunk then counted against them under OCV.
 set corner_stage [lindex [lsort -real -index 0 [lmap stage $trunk_stages {
   lassign $stage x y net
   list [expr {abs($x - $trunk_x) + abs($y - $channel_y)}] $net
@@ -244,7 +244,7 @@ set ::clock_local_roots {}
 set local_nets {}
 dict for {key pins} $region_pins {
   lassign $key kind region
-  if {[string match west* $region] || $region eq "0"} {
+  if {[string match west* $region]} {
     set feed $west_feed
   } elseif {[string match east* $region] && $kind eq "gates"} {
     set feed $east_gate_feed
