@@ -238,12 +238,26 @@ incr pad_count
 puts "clock tree: one $pad_master pad adds [format %.1f $pad_delay] ps"
 
 # The measured pad drives a BUFx24 and a pad inside a chain is faster, so one pass leaves each root short and every
-# unit below it would take the shortfall again. The roots therefore take up to three rounds of their own first.
+# unit below it would take the shortfall again. The roots therefore take up to three rounds of their own first. An
+# SRAM's buffer hangs inside a register root's tree, so that root stops at the SRAM's own lead as well.
+set sram_units [dict create]
+foreach entry $sram_buffers {
+  lassign $entry buffer iterm
+  set parent [[$buffer findITerm A] getNet]
+  foreach root $::clock_local_roots {
+    if {$parent in [tree_nets [$block findNet $root]]} {
+      dict lappend sram_units $root [list [$buffer findITerm A] [list $iterm] $sram_lead]
+    }
+  }
+}
 for {set round 0} {$round < 3} {incr round} {
   estimate_parasitics -placement
   set added 0
   dict for {root entry} $roots {
     lassign $entry input units
+    if {[dict exists $sram_units $root]} {
+      lappend units {*}[dict get $sram_units $root]
+    }
     set least [tcl::mathfunc::min {*}[lmap unit $units {late $unit $target}]]
     set count [expr {int(floor($least / $pad_delay))}]
     if {$count > 0} {
