@@ -157,9 +157,13 @@ The latest review of the implementation listed five findings. Each is given belo
        hold check without a condition on SE beside two conditioned on it, so with ``scan_en`` held at 0 the tree
        step's functional repair repairs every scan hop at the functional margin of 20 ps. A trial from run H's
        placement to global route that left the SI pins to the shift repair at 15 ps had 10,970 hold buffers against
-       19,711, with setup, wire length and overflow unchanged, and about 80 SI pins predicted for the ECO stage's
-       repair (run record "Run I: the release's sign-off inside one clean run, and a trial on the scan hops' hold
-       buffers"). Routing, the ECO stage and sign-off of that change are later work; the flow is unchanged.
+       19,711 at the top level's names (run record "Run I: the release's sign-off inside one clean run, and a trial
+       on the scan hops' hold buffers"). The flow after release 1.1.1 makes that change (functional repair without
+       the SI pins at the tree step and at global route, shift repair at 15 ps). In run J the top holds 13,554 hold
+       buffers, 7,294 of them on scan hops, but fails hold by 3.0 ps at SS and 0.5 ps at FF on two scan hops after
+       the ECO stage's reroute (run record "Run J: hold repair by path class, the scan order, the clock pads and the
+       first column's feed"). Trials at 10 and 5 ps gave 12,153 and 8,908 at global route. The tile's 1,640 stay,
+       since the same scoping saved 17 there.
      - open
    * - IR5
      - ``warp_in`` and ``frame1_in`` are two copies of one stream input that differ only in the row length.

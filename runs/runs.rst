@@ -265,3 +265,38 @@ tile's database of that time, so they are estimates until the tile is routed.
      - not run
      - 10,970 hold buffers against run H's 19,711 at global route
      - ``13_release_run_and_scan_hold_trial.rst``
+   * - trial from run I's placement: tile scan hops out of the functional hold repair, shift repair at 10 ps
+     - tile
+     - b1c34c9 with the trial's change
+     - global route
+     - 0 (+12.6 at global route)
+     - 0
+     - -0.4 at FF (one SI pin)
+     - 0
+     - not run
+     - 1,623 hold buffers against run I's 1,640; not adopted
+     - ``14_hold_classes_scan_order_clock_pads.rst``
+   * - trials from run I's placement: the flow of 9005ced with the shift margin at 10 ps and at 5 ps
+     - top
+     - 9005ced with ``SHIFT_HOLD_SLACK_MARGIN`` changed
+     - global route
+     - 0 (+20.9 and +25.4 at global route)
+     - 0
+     - SI pins to the ECO stage, 333 and 930 predicted
+     - 0
+     - not run
+     - 12,153 and 8,908 hold buffers at global route against 13,522 at 15 ps
+     - ``14_hold_classes_scan_order_clock_pads.rst``
+   * - run J: one clean ``make -j2 signoff`` with ``--record`` (hold repair by path class, scan order, BUFx2 clock
+       pads, first column's feed)
+     - both
+     - 9005ced
+     - GDS, full sign-off (tile PASS, 26 checks; top FAIL on two SI hold pins and port skew 50.2 ps), own checks 7
+       of 11
+     - +18.7
+     - 0
+     - -3.0 at SS, -0.5 at FF (sign-off, two SI pins)
+     - 0
+     - 0 (519 windows)
+     - 9,284 (top's own cells), 13,554 hold buffers
+     - ``14_hold_classes_scan_order_clock_pads.rst``

@@ -7,11 +7,11 @@ correlation tile `corr_tile` sit inside the top level `libra_corr`, with six 256
 feeder, a cost merge and an AXI4-Lite register file on a half-rate clock. It is built in ASAP7 for 1.0 GHz at the
 slow corner (SS, 0.63 V, 100 C, OCV).
 
-<img src="runs/libra_corr_routed_run_g.png" alt="libra_corr routed" width="560">
+<img src="runs/libra_corr_routed_run_j.png" alt="libra_corr routed" width="640">
 
-The routed top: the SRAM column in the west, the eight tiles in two rows facing the central channel, the cost merge
-in the east strip. The picture was drawn from run G's GDS; run H's drew byte-identical, and run I's GDS holds the
-same records as run H's apart from dates.
+The routed top of run J, drawn by `make top-layout-image` from its final database and GDS: the six SRAMs in the west,
+the eight tiles in two rows facing the central channel, the feeder's lanes and channels in that channel and the cost
+merge in the east strip, each unit in its own colour over the top's own routing.
 
 ## Status
 
@@ -25,12 +25,28 @@ sign-off inside one clean run, and a trial on the scan hops' hold buffers"), one
 - Own checks: 11 of 11 passed, flat clock skew among them (78.0 ps at SS against 100 ps).
 
 Run I's databases and hand-off views are byte-identical to those of run H, which made release 1.1 (commit `f538fee`),
-apart from the dates inside the SPEF and GDS files; in run H the top passed only in a second `--release` run, once a
-stale pending row was removed. Commits after `6ee4996` change the README, records and docs
-only. The hand-off views (`make handoff`) come from run I's databases. `runs/signoff.csv` holds the top's figures as
-`signoff run --record` last wrote them, on run H's databases; run I's figures equal them, and its record check passed
-against them. `make ci` passes from fresh clones with an empty HOME (7 passed, 0 failed; last at the release commit
-`fac2c4f`, 16 minutes at `NUM_CORES=12`).
+apart from the dates inside the SPEF and GDS files. The hand-off views (`make handoff`) come from run I's databases.
+
+**After release 1.1.1 (main at `9005ced` and later), not signed off.** The flow now repairs hold by path class (scan
+hops only in the shift mode, at 15 ps), reorders the scan chains by distance inside each leaf, pads the clock tree
+with `BUFx2` in rounds at each root, and hangs the first column's clock roots on their branch of the H-tree. Run J,
+one clean `make -k -j2 signoff NUM_CORES=12 SIGNOFF_FLAGS=--record` of `9005ced` (run record "Run J: hold repair by
+path class, the scan order, the clock pads and the first column's feed"), gave:
+
+- `corr_tile`: SIGNOFF PASS, 26 checks, byte-identical to run I.
+- `libra_corr`: SIGNOFF FAIL, 26 passed. Hold is -3.0 ps at SS and -0.5 ps at FF on two scan hops
+  (`u_warp_in/warp_data[49]`, `u_feeder/lane_registers[3].f2_vector[242]`, SI), and port skew is 50.2 ps against
+  50 ps at three `u_warp_in` registers.
+- Against run I: 13,554 hold buffers (20,423), 9,283.9 um2 of cells (9,856.1), 177.47 mW (179.08), clock network
+  10.39 mW (11.44), setup +18.7 ps (+1.4), worst slew 315.0 ps (318.5), drop 1.63% (1.79%), flat clk skew 81.0 ps
+  (78.0).
+- Own checks: 7 of 11, flat timing failing on the same two pins.
+
+`runs/signoff.csv` holds the top's figures as run J's `--record` wrote them, so that a release run of this flow is
+compared with figures of its own kind; release 1.1.1's file stays at its tag. `make ci` passes from a fresh clone of
+`9005ced` with an empty HOME (7 passed, 0 failed, 16 minutes at `NUM_CORES=3`).
+
+The table gives release 1.1.1's figures.
 
 | target | specification | measured in run I | from |
 |---|---|---|---|
@@ -61,7 +77,9 @@ in that respect.
 
 The RTL is frozen at commit `8969139`; a later RTL change needs a reason from a report, a review or a failing test.
 
-Open: nothing at either level. Every sign-off check and every own check passes in run I.
+Open: release 1.1.1 has nothing open. The flow after it is not signed off at the top (run J above). Its open items
+are the two scan hops' hold after the ECO stage's full reroute, the port skew at `u_warp_in`, and two aims that run J
+missed: at most 12,000 hold buffers at the top (13,554) and a worst slew of at most 310 ps at SS (315.0 ps).
 
 Known weaknesses:
 
@@ -69,14 +87,12 @@ Known weaknesses:
   has changed and routes the design again (43 of the stage's 48 minutes in run I). A wire can then come out longer
   than the one that the repair read; the threshold-voltage swap after it mends such a pin only where a faster flavour
   of the driver exists and keeps every worst slack, and otherwise lists the pin for sign-off.
-- The slew margin is thin: the worst pin at SS is 318.5 ps against 320 ps, in the cost merge's queues, whose nets sat
-  within a few ps of the limit in runs D, G, H and I.
-- The top carries 20,423 hold buffers in run I, 13,337 of them on scan hops inside one unit (`make top-hold-classes`;
-  design review, finding IR4). The kit's Liberty checks an SI pin's hold also with `scan_en` at 0, so the functional
-  repair gives every scan hop the 20 ps margin meant for functional paths. A trial to global route that leaves the SI
-  pins to the shift repair at 15 ps had 10,970 hold buffers against 19,711, with setup and overflow unchanged (run
-  record "Run I: the release's sign-off inside one clean run, and a trial on the scan hops' hold buffers"); it has
-  not been routed or signed off, and the flow is unchanged.
+- The slew margin is thin: the worst pin at SS is 318.5 ps against 320 ps in release 1.1.1 (a 92 um scan hop that
+  the leaf reorder made) and 315.0 ps in run J (a placement repeater in the cost merge).
+- Release 1.1.1's top carries 20,423 hold buffers, 13,337 of them on scan hops inside one unit (design review,
+  finding IR4): the kit's Liberty checks an SI pin's hold also with `scan_en` at 0, so the functional repair gave
+  every scan hop the 20 ps margin meant for functional paths. The flow after it leaves the scan hops to the shift
+  repair (13,554 in run J). The tile keeps its 1,640 (969 on scan hops), since the same scoping saved only 17 there.
 - The top's Liberty views model each output's own wire as part of the outside load, so `m_cost_tvalid` reads about
   11 ps early in clock-to-output at SS against the block's own timing.
 - Sign-off's DRC deck ran on 519 of the top's 2,592 windows, as it draws them, so a clean result covers those.
@@ -102,7 +118,7 @@ which judges everything the flow builds), OpenROAD-flow-scripts in `$FLOW_HOME`,
 | `make handoff`, `make -j2 signoff` | the hand-off views (GDS, LEF, Liberty at slow, fast and typical, netlist, SPEF and SDC of each level, and the flat accumulate-loop reports), and every level to GDS with sign-off, the own checks (`make own-checks` runs them alone), the top's views against its own timing and its hold buffers by class; with `-j2` the tile's sign-off runs beside the top's flow; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release bars in a run of its own; runs repeat exactly at a fixed `NUM_CORES` (8 unless given) |
 | `scripts/flat_timing.sh` | flat timing of both levels, with clock insertion and skew and the accumulate-loop report |
 | `scripts/scan_shift.sh` | scan shift simulation through every chain of a level's final netlist |
-| `make top-views-compare`, `make top-hold-classes` | the top's Liberty against its own timing at four ports; its hold buffers by path class and unit |
+| `make top-views-compare`, `make top-hold-classes`, `make tile-hold-classes` | the top's Liberty against its own timing at four ports; each level's hold buffers by path class and unit |
 | `make tile-image`, `make top-image`, `make top-layout-image` | layout pictures of the placed levels and of the routed top |
 
 The test command is `make ci`.
