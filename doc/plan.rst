@@ -432,11 +432,13 @@ near the root.
 The top's registers hang on local roots by region, each region with one root for plain registers and one for clock
 gates:
 
-- West of the tiles and at the first tile column: one buffer off the trunk stage nearest its corner. The registers
-  there spread over 150 x 180 um and need a deep tree, so they start early and are padded.
+- West of the tiles: one buffer off the trunk stage nearest its corner. The registers there spread over 150 x 180 um
+  and need a deep tree, so they start early and are padded.
 - The merge in the east strip: a line of its own leaves the trunk one stage ahead of the root and runs east along the
   channel, with four pairs of roots along the strip. The strip is the farthest point from the pin.
-- The feed stages beside each other tile column: the branch above that column's tap.
+- The feed stages beside each tile column, the first included: the branch above that column's tap. Hung on the
+  west buffer, the first column's lane registers shared only two trunk stages with the far column's channels that
+  they feed, and the derate on the rest cost the top's worst setup path about 50 ps.
 
 Every clock gate is an ICGx5 and drives its registers through a tree of its own: the registers are split four ways
 along the longer side of their box until a group holds at most 16, and each group gets a BUFx12f at its centre. The
@@ -444,9 +446,10 @@ flow's tree builder gave each group of 48 merge registers, which lie within 60 u
 is split once more, in two at the widest gap between its registers, when its centre lies on a macro or one of its
 registers is more than 30 um from the centre: the feeder's lane registers lie on both sides of the east SRAM column,
 and one such group had its buffer legalised beside the SRAM, 40 um from half of its registers, whose clock slew was
-then 180 ps at TT. Each plain root gets a tree from the tree builder. Pads of BUFx4 are then placed ahead of each gate and each
-leaf buffer to bring every group to the mean arrival of the tiles' registers or the latest group, whichever is later,
-and the SRAM clock pins hang on the register tree 60 ps ahead of their neighbours, which covers the SRAMs' input hold.
+then 180 ps at TT. Each plain root gets a tree from the tree builder. Pads of BUFx2 are then placed, first ahead of
+each root in up to three rounds and then ahead of each gate and each leaf buffer, to bring every group to the mean
+arrival of the tiles' registers or the latest group, whichever is later. The SRAM clock pins hang on the register tree
+60 ps ahead of their neighbours, which covers the SRAMs' input hold, and a root above an SRAM stops at that lead.
 Scan chains are then ordered leaf by leaf (Scan below). The placement estimate that these pads are chosen on reads the
 long trunk and feed wires slow and the leaf wires fast, so it ranks the regions otherwise than the extraction does.
 The ECO stage on the routed database therefore pads the early units once more on the extracted arrivals, to a floor
@@ -503,9 +506,11 @@ flow maps plain flops. Clock gates are ``clock_gate`` wrappers whose test enable
 The top stitches the tile chains and its own flops into 33 chains of at most 2,500 flops: chains 0 to 31 on ``clk``,
 each through one tile chain, and chain 32 for the ``cfg_clk`` flops, so that no lockup latch is needed. The tile's
 four chains hold 1,090 or 1,091 flops, and each top chain about 1,520. Chains are ordered by location after global
-placement. At the top, each chain is ordered again after the clock tree, leaf by leaf, with its ten flops at each end
-kept near the scan pins, so that few hops cross between differently padded leaves. The shift mode needs its own repair after the tree: ``scan_en`` is held at 0 in the functional SDC, so only
-a repair under the shift constraints buffers it and fixes hold on the chains. Scan ports are
+placement. At the top, each chain is ordered again after the clock tree, leaf by leaf and nearest flop first, with its
+ten flops at each end kept near the scan pins, so that few hops cross between differently padded leaves; a hop left
+over 60 um gets a buffer. The shift mode needs its own repair after the tree: ``scan_en`` is held at 0 in the
+functional SDC, so only a repair under the shift constraints buffers it. The kit's SI hold check also holds with SE
+at 0, so the top's functional repairs leave the SI pins out and the shift repair fixes the chains' hold at 15 ps. Scan ports are
 declared in the RTL with outputs tied low, so that the tile's LEF, Liberty and RTL agree.
 
 Verification
