@@ -270,7 +270,9 @@ Not done
 
 - Run J's top did not pass sign-off: two SI hops 3.0 and 0.5 ps short of hold after the ECO stage's reroute, and
   port skew 0.2 ps over at three ``u_warp_in`` registers. The ECO stage's 2 ps hold margin does not cover what its
-  full reroute moves. Why the west input registers now arrive 50 ps after the mean (34.2 ps in run I) has not been
+  full reroute moves. The port registers' mean is the top's own registers' mean, which fell from 517.2 to 505.3 ps
+  (the earliest from 498.6 to 478.5 ps, just above the ECO stage's floor of the latest minus 80 ps), while the
+  ``u_warp_in`` registers stayed near the late end (555.5 ps). Which tree change spread the early end has not been
   traced.
 - The clock pads' power was estimated at the tree step only; the ECO stage's own balance pads stay ``BUFx4``.
 - The tile's scan hops keep their buffers (969); only the scoping was tried there.
