@@ -401,6 +401,27 @@ if {!$::clock_tree_built} {
   }
 }
 
+# ELECTRICAL
+# The tiles' and SRAMs' timing views carry no slew limit on their inputs, so the top's own timing never judges the
+# slew that the cell behind a tile's input pin sees through the top's wire. Here every pin of both netlists is held
+# to its library's limits, with the extraction of both levels read.
+if {$extracted} {
+  if {[catch {
+    set slew_violations [sta::max_slew_violation_count]
+    set capacitance_violations [sta::max_capacitance_violation_count]
+  } message]} {
+    fail "the slew and capacitance checks did not run: $message"
+  }
+  puts ""
+  report_check_types -max_slew -max_capacitance
+  if {$slew_violations || $capacitance_violations} {
+    report_check_types -max_slew -max_capacitance -violators
+    lappend failures "electrical: $slew_violations pins over their slew limit, $capacitance_violations over their\
+      capacitance limit"
+  }
+  puts "electrical: $slew_violations pins over their slew limit, $capacitance_violations over their capacitance limit"
+}
+
 # RESULT
 puts ""
 if {[llength $failures]} {

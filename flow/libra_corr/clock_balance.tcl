@@ -177,3 +177,147 @@ proc clock_balance_report {} {
   }
   puts "clock balance: registers [format %.1f $low] to [format %.1f $high] ps, skew [format %.1f [expr {$high - $low}]] ps"
 }
+
+# PORT REGISTERS
+# Sign-off holds every register on a port path within 5% of the period of the mean clock arrival, at each corner
+# ('clocks' in the timing checks), and the port budgets count from that mean. The tree step padded each unit on the
+# placement estimate, so on the extraction a unit can lie further from the mean than the estimate showed (run J: the
+# u_warp_in skid registers 50.2 ps after the mean, behind a pad ahead of their clock gate). Here, with the latencies
+# and the mean that the SDC's budgets use (midway between early and late, slow corner), a unit whose port registers
+# lie more than the goal after the mean loses the tree's pads directly ahead of its pin, one a round, and a unit
+# whose port registers lie more than the goal before the mean gains one pad a round. This runs after the floor pass,
+# whose pads raise the mean (run J's trial: 493.4 ps before them).
+proc cb_port_pins {} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set inputs {}
+  foreach port [all_inputs] {
+    if {[get_full_name $port] ni $clock_ports} {
+      lappend inputs $port
+    }
+  }
+  set names [dict create]
+  foreach path [find_timing_paths -from $inputs -path_delay min -group_path_count 1000000 -endpoint_path_count 1] {
+    dict set names [get_full_name [get_property $path endpoint]] 1
+  }
+  foreach path [find_timing_paths -to [all_outputs] -path_delay min -group_path_count 1000000 \
+                  -endpoint_path_count 1000000 -unique_paths_to_endpoint] {
+    dict set names [get_full_name [get_property $path startpoint]] 1
+  }
+  # The clock pins of the registers behind those data pins.
+  set clock_pins [dict create]
+  foreach name [dict keys $names] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      continue
+    }
+    set clock_pin [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "name == CLK"]
+    if {$clock_pin ne ""} {
+      dict set clock_pins [get_full_name $clock_pin] 1
+    }
+  }
+  return [dict keys $clock_pins]
+}
+
+# The latency of each register of clk and their mean, in ps, at the slow corner, as the SDC's budgets measure them.
+proc cb_latencies {} {
+  lassign [::clock_arrival::measure clk] name pins means
+  if {![dict exists $means slow]} {
+    error "clock balance: no slow-corner mean clock arrival for clk"
+  }
+  set latencies [dict create]
+  dict for {pin corners} $pins {
+    dict set latencies [sta::get_full_name $pin] [expr {[dict get $corners slow] * 1e12}]
+  }
+  return [list $latencies [expr {[dict get $means slow] * 1e12}]]
+}
+
+proc cb_port_report {port_pins latencies mean} {
+  set low 1e9
+  set high -1e9
+  set worst ""
+  set worst_off 0.0
+  foreach name $port_pins {
+    if {![dict exists $latencies $name]} {
+      continue
+    }
+    set a [dict get $latencies $name]
+    set low [expr {min($low, $a)}]
+    set high [expr {max($high, $a)}]
+    if {abs($a - $mean) > $worst_off} {
+      set worst_off [expr {abs($a - $mean)}]
+      set worst $name
+    }
+  }
+  puts "clock balance: port registers [format %.1f $low] to [format %.1f $high] ps, mean [format %.1f $mean] ps,\
+    worst [format %.1f $worst_off] ps at $worst"
+  return $worst_off
+}
+
+# Takes out the tree's pad that drives the unit's pin alone; returns 1 if there was one.
+proc cb_trim {iterm} {
+  set net [$iterm getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || $driver eq ""} {
+    return 0
+  }
+  set pad [$driver getInst]
+  if {![string match *clock_pad_buffer* [$pad getName]] || [llength [$net getITerms]] != 2} {
+    return 0
+  }
+  set input_net [[$pad findITerm A] getNet]
+  puts "clock balance: pad [$pad getName] taken out ahead of [cb_pin_name $iterm]"
+  $iterm disconnect
+  odb::dbInst_destroy $pad
+  odb::dbNet_destroy $net
+  $iterm connect $input_net
+  return 1
+}
+
+proc clock_balance_ports {goal} {
+  set port_pins [cb_port_pins]
+  puts "clock balance: [llength $port_pins] registers on port paths"
+  for {set round 1} {$round <= 6} {incr round} {
+    lassign [cb_latencies] latencies mean
+    set worst [cb_port_report $port_pins $latencies $mean]
+    if {$worst <= $goal} {
+      break
+    }
+    set late [dict create]
+    set early [dict create]
+    foreach name $port_pins {
+      if {![dict exists $latencies $name]} {
+        continue
+      }
+      set a [dict get $latencies $name]
+      set unit [cb_unit [sta::sta_to_db_pin [get_pins $name]]]
+      if {$unit eq ""} {
+        error "clock balance: no unit above $name"
+      }
+      if {$a > $mean + $goal} {
+        dict set late [cb_pin_name $unit] $unit
+      } elseif {$a < $mean - $goal} {
+        dict set early [cb_pin_name $unit] $unit
+      }
+    }
+    set changed 0
+    dict for {key unit} $late {
+      incr changed [cb_trim $unit]
+    }
+    dict for {key unit} $early {
+      cb_pad $unit BUFx4_ASAP7_75t_SL 1
+      puts "clock balance: 1 pad ahead of $key (port registers before the mean)"
+      incr changed
+    }
+    if {!$changed} {
+      puts "clock balance: no pad left to take out or add for the port registers"
+      break
+    }
+  }
+  lassign [cb_latencies] latencies mean
+  cb_port_report $port_pins $latencies $mean
+}

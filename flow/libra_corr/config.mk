@@ -84,6 +84,15 @@ export MIN_CLK_ROUTING_LAYER = M6
 # counted as the tree step counts it (late arrivals, the tiles by their view). The limit is 100 ps flat; the rest is
 # left for the routing that follows and for the difference between this count and flat timing.
 export CLOCK_BALANCE_SKEW = 80
+# Registers on port paths must lie within 50 ps of the mean clock arrival at every corner; the ECO stage brings them
+# within this figure at SS on the extraction, and leaves the rest for the routing that follows and for the fast corner.
+export CLOCK_BALANCE_PORT_SKEW = 40
+# The ECO stage's hold repair margin in ps, in both modes (see eco.tcl).
+export ECO_HOLD_SLACK_MARGIN = 10
+# The ECO stage's slew limit in ps on every pin, the tiles' and SRAMs' inputs among them (see eco.tcl).
+export ECO_SLEW_LIMIT = 300
+# The threshold-voltage swap stage (eco_vt.tcl) mends pins over this slew in ps, against the library's 320 ps.
+export ECO_VT_SLEW_GOAL = 310
 
 # FINISH
 # The tile's GDS is merged in. A tile that is not routed yet stops the GDS step.

@@ -66,15 +66,26 @@ global_route -start_incremental
 # repair, which then meets setup and hold with the clock as it will be.
 source $::env(FLOW_DIR)/libra_corr/clock_balance.tcl
 clock_balance $::env(CLOCK_BALANCE_SKEW)
+clock_balance_ports $::env(CLOCK_BALANCE_PORT_SKEW)
 clock_balance_report
 report_eco "after clock balance"
 
+# The hold margin covers the move between this repair's estimate and the extraction of the rerouted database. In
+# run J the repair left two scan hops at +3.9 ps (SS) and +2.2 ps (FF) on its estimate, and the final extraction
+# read them at -3.0 and -0.5 ps: moves of 6.9 and 2.7 ps. On run J's final database, 2 functional data pins and
+# about 220 scan-in pins lie under 10 ps at SS or FF.
+# SLEW
+# The library's limit at SS is 320 ps. The repair works to a lower limit, set on the whole design in this session only:
+# the full reroute that follows moved run G's worst pin from 312.2 to 323.5 ps. The tiles' and SRAMs' views carry no
+# limit on their inputs, so without this the repair leaves their nets alone, while the tile's input buffer behind the
+# pin sees the wire's slew (run J: 525 ps at tile[1].u_tile/scan_in[0], seven tile pins over 320 ps).
+set_max_transition $::env(ECO_SLEW_LIMIT) [current_design]
 repair_design -verbose
 repair_timing -setup -setup_margin 5 -verbose
-repair_timing -hold -hold_margin 2 -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_SLACK_MARGIN) -verbose
 
 read_shift_sdc $::env(SHIFT_SDC)
-repair_timing -hold -hold_margin 2 -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_SLACK_MARGIN) -verbose
 release_shift_sdc
 read_sdc $::env(BLOCK_SDC)
 set_propagated_clock [all_clocks]

@@ -17,6 +17,13 @@ set_propagated_clock [all_clocks]
 source $::env(FLOW_DIR)/common/shift_mode.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
+# SLEW GOAL
+# The limit is the library's 320 ps at SS. The stage works to a tighter goal in this session only, so that a pin
+# within a few ps of the limit (run J: 315.0 ps at a placement repeater's input in the cost merge, driven by a BUFx3
+# of the L flavour) gets a faster driver where one exists. No SDC that the flow writes carries it.
+set_max_transition $::env(ECO_VT_SLEW_GOAL) [current_design]
+puts "eco_vt: slew goal $::env(ECO_VT_SLEW_GOAL) ps"
+
 # The violators are read from the report of the limit checks. Every line of it must be understood: a header, a
 # rule or a violating pin; any other line stops the stage.
 proc eco_vt_violators {} {
