@@ -453,7 +453,12 @@ arrival of the tiles' registers or the latest group, whichever is later. The SRA
 Scan chains are then ordered leaf by leaf (Scan below). The placement estimate that these pads are chosen on reads the
 long trunk and feed wires slow and the leaf wires fast, so it ranks the regions otherwise than the extraction does.
 The ECO stage on the routed database therefore pads the early units once more on the extracted arrivals, to a floor
-80 ps below the latest register, ahead of its repair.
+80 ps below the latest register, ahead of its repair. It then brings the registers on port paths within 40 ps of the
+mean clock arrival (the port skew limit is 50 ps): a unit whose port registers lie later loses the tree step's pad
+ahead of its pin, and one whose port registers lie earlier gains one. The stage's repair works to a slew of 300 ps on
+every pin, the tiles' and SRAMs' inputs among them, whose views carry no limit, and to a hold margin of 10 ps in both
+modes, since its full reroute moves both. The threshold-voltage swap after it gives a faster flavour to the driver
+of each pin over 310 ps where one exists.
 
 The insertion budget is 30 ps for the port driver plus 1.05 x (275 ps for the 600 um to the farthest tile pin + 150 ps in
 the tile), about 475 ps against the specification's 595 ps, with skew under 100 ps across every core register (DR10).
