@@ -142,8 +142,8 @@ The latest review of the implementation listed five findings. Each is given belo
      - closed
    * - IR3
      - The integration notes gave insertion figures from an older run than the README.
-     - The notes take every figure from one named run, the same as the README's: run I, the release run of release
-       1.1.1, whose figures equal those of run H (release 1.1).
+     - The notes take every figure from one named run, the same as the README's: run K, the release run of release
+       1.2.
      - closed
    * - IR4
      - The top carries about 20,000 hold buffers against 36,495 cells of its own logic, from a 20 ps hold margin set
@@ -162,10 +162,25 @@ The latest review of the implementation listed five findings. Each is given belo
        the SI pins at the tree step and at global route, shift repair at 15 ps). In run J the top holds 13,554 hold
        buffers, 7,294 of them on scan hops, but fails hold by 3.0 ps at SS and 0.5 ps at FF on two scan hops after
        the ECO stage's reroute (run record "Run J: hold repair by path class, the scan order, the clock pads and the
-       first column's feed"). Trials at 10 and 5 ps gave 12,153 and 8,908 at global route. The tile's 1,640 stay,
-       since the same scoping saved 17 there.
+       first column's feed"). Trials at 10 and 5 ps gave 12,153 and 8,908 at global route. The ECO stage now
+       repairs at 10 ps in both modes, and release 1.2 (run K, run record "Run K: the ECO stage's port pass, hold
+       margin and slew limit, and release 1.2") passes sign-off with 13,867: 7,547 on scan hops, 3,258 behind the
+       stream input ports, 2,629 functional inside the top. A trial with the input ports' paths at 10 ps and the
+       scan hops at 5 ps gave 8,398 at global route and was not routed. The aim of at most 12,000 is missed; what
+       limits it is the spread between the estimates that the tree step and global route repair on and the
+       extraction after the ECO stage's full reroute. The tile's 1,640 stay, since the same scoping saved 17 there.
      - open
    * - IR5
      - ``warp_in`` and ``frame1_in`` are two copies of one stream input that differ only in the row length.
      - The RTL is frozen, so the two modules stay. The README lists this among the known weaknesses.
+     - open
+   * - IR6
+     - The tiles' timing views carry no slew limit on their inputs, so neither the top's repair nor sign-off at the
+       top judges the slew that a tile's input cell sees through the top's wire. In flat timing release 1.1.1 (run I)
+       has five pins inside tiles over the library's 320 ps (416.0 ps at ``tile[1].u_tile/scan_in_0_buffer/A``) and
+       run J seven (525.3 ps).
+     - Flat timing, an own check, now holds every pin of both levels to its library's slew and capacitance limits,
+       and fails on run I's and run J's databases. The ECO stage's repair sets a 300 ps limit on every pin of the top
+       in its own session, the tiles' inputs among them. Run K (release 1.2) has no pin over in flat timing (worst
+       297.5 ps). The views themselves still carry no input limit, so sign-off at the top does not judge these pins.
      - open

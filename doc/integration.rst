@@ -3,11 +3,10 @@ LIBRA-CORR integration notes
 
 LIBRA-CORR is one hard macro, ``libra_corr``, with eight copies of the hardened ``corr_tile`` inside it. These notes
 give what the SoC needs to place, clock, power and test it. Ports, registers and their timing rules are in the
-LIBRA-CORR interface note. Every figure below comes from run I of the run record "Run I: the release's sign-off
-inside one clean run, and a trial on the scan hops' hold buffers" (commit ``6ee4996``), the release run of release
-1.1.1, whose final databases the hand-off views come from. Both levels pass sign-off under the release bars inside
-that one run, and every own check passes. Run I's databases and figures equal those of run H (record "Top:
-threshold-voltage swap after the ECO, run H and release 1.1", commit ``36a9e50``), which made release 1.1.
+LIBRA-CORR interface note. Every figure below comes from run K of the run record "Run K: the ECO stage's port pass,
+hold margin and slew limit, and release 1.2" (commit ``6742298``), the release run of release 1.2, whose final
+databases the hand-off views come from. Both levels pass sign-off under the release bars inside that one run, and
+every own check passes.
 
 Outline and pins
 ----------------
@@ -27,7 +26,7 @@ Clocks and resets
 ``clk`` (1.0 GHz) and ``cfg_clk`` (500 MHz) must come from one generator with rising edges aligned. Every crossing
 inside is a timed path, so the SoC must not make the two asynchronous. The core clock's insertion must be at most
 595 ps from the ``clk`` pin to every register, with at most 100 ps of skew, to balance with the warp engine and the
-flow-update block. Run I's flat figures, with extracted parasitics of both levels, each pin taken midway between its
+flow-update block. Run K's flat figures, with extracted parasitics of both levels, each pin taken midway between its
 early and late arrival:
 
 .. list-table::
@@ -37,17 +36,17 @@ early and late arrival:
      - SS (ps)
      - FF (ps)
    * - 48,588 ``clk`` registers
-     - 498.6 to 576.7, skew 78.0
-     - 339.8 to 401.9, skew 62.2
+     - 478.6 to 560.3, skew 81.7
+     - 333.4 to 406.8, skew 73.4
    * - 6 SRAM clock pins
-     - 462.9 to 485.7
-     - 313.3 to 332.2
+     - 472.0 to 498.4
+     - 308.1 to 321.9
    * - 50 ``cfg_clk`` registers
-     - 544.2 to 546.0
-     - 347.7 to 349.7
+     - 550.8 to 552.4
+     - 333.1 to 334.7
 
-The top's slow Liberty view of run I's database gives 573.7 ps as the longest clock tree path on ``clk``. Sign-off's
-port skew on ``clk`` (port registers against the mean arrival) is 34.2 ps at SS, against 50 ps.
+The top's slow Liberty view of run K's database gives 559.3 ps as the longest clock tree path on ``clk``. Sign-off's
+port skew on ``clk`` (port registers against the mean arrival) is 34.9 ps at SS and 25.6 ps at FF, against 50 ps.
 
 Both resets are synchronous and active low. ``rst_n`` must stay low for at least 16 ``clk`` cycles and ``cfg_rst_n``
 for at least 4 ``cfg_clk`` cycles. The AXI4-Lite port stays closed for 9 or 10 ``clk`` cycles after ``rst_n`` rises.
@@ -63,8 +62,8 @@ same arcs without the drivers.
 Power
 -----
 
-Sign-off puts the block at 179.1 mW for the bench's sustained workload, 148.2 mW of it in the eight tiles and six
-SRAMs (13.3 mW a tile). The static drop is 1.79% of the supply on VDD and 1.64% on VSS at the top (12.5 and 11.5 mV) and
+Sign-off puts the block at 177.5 mW for the bench's sustained workload, 148.2 mW of it in the eight tiles and six
+SRAMs (13.3 mW a tile). The static drop is 1.61% of the supply on VDD and 1.62% on VSS at the top (11.3 and 11.4 mV) and
 0.52% in each tile, against 2.0% and 1.0%.
 
 The M9 mesh is fed from bumps on a 50 um pitch for each rail, VSS offset by half a pitch. Each rail's M9 straps are
@@ -110,9 +109,9 @@ written in a session of its own that loads only its corner's libraries.
      - top
      - flat timing of both levels with their SPEF
 
-``make top-views-compare`` sets the top's Liberty against its own timing on the same database and SPEF. On run I's
+``make top-views-compare`` sets the top's Liberty against its own timing on the same database and SPEF. On run K's
 databases the setup and hold of ``s_warp_tdata[0]`` and ``s_frame1_tdata[0]`` matched to 0.01 ps at both corners,
-and the clock-to-output of ``m_cost_tdata[0]`` to 1.0 ps. ``m_cost_tvalid`` read 11.3 ps early at SS and 5.8 ps early
+and the clock-to-output of ``m_cost_tdata[0]`` to 0.8 ps. ``m_cost_tvalid`` read 11.1 ps early at SS and 5.7 ps early
 at FF (below).
 
 Estimates and what was not checked
@@ -120,7 +119,11 @@ Estimates and what was not checked
 
 - The SRAMs are the kit's ``fakeram7_256x256``, whose timing and power views are typical only. The top's timing on
   paths into and out of the SRAMs, its power and its static drop are estimates in that respect.
-- Sign-off's DRC deck draws 519 of the top's 2,592 windows, so a clean DRC result covers those windows.
+- Sign-off's DRC deck draws 519 of the top's 2,592 windows. A second draw on run K's database (``--seed 3``) was
+  clean too, so at most 1,038 windows (40% of the die) have been drawn.
+- The tiles' Liberty views carry no slew limit on their inputs. Inside this block the top's ECO repair and flat
+  timing hold those pins to the library's 320 ps (run K: no pin over in flat timing). A user of the tile's views on
+  its own must do the same.
 - The Liberty views of the top model each output's own wire as part of the outside load. ``m_cost_tvalid``, whose
   port net holds about 3.8 fF of wire, reads up to 11 ps early in clock-to-output at the slow corner against the
   block's own timing.

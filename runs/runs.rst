@@ -300,3 +300,28 @@ tile's database of that time, so they are estimates until the tile is routed.
      - 0 (519 windows)
      - 9,284 (top's own cells), 13,554 hold buffers
      - ``14_hold_classes_scan_order_clock_pads.rst``
+   * - trial from run I's placement: the flow of 6742298 with the input port paths' hold at 10 ps and the shift
+       margin at 5 ps
+     - top
+     - 6742298 with the trial's change
+     - global route
+     - 0 (+15.1 at global route)
+     - 0
+     - SI pins to the ECO stage (54 endpoints under 0 at global route)
+     - 0
+     - not run
+     - 8,398 hold buffers at global route (2,816 behind the input ports); not adopted
+     - ``15_eco_port_pass_and_release_1_2.rst``
+   * - run K: one clean ``make -j2 signoff`` with ``--release`` (ECO port pass, 10 ps hold margin, 300 ps slew
+       limit, swap stage to 310 ps), release 1.2
+     - both
+     - 6742298
+     - GDS, full sign-off (tile PASS, 28 checks; top PASS, 30 checks, lock and record among them), own checks 11 of
+       11
+     - +4.5
+     - 0
+     - +8.7 at FF, +11.8 at SS (sign-off)
+     - 0
+     - 0 (519 windows)
+     - 9,307 (top's own cells), 13,867 hold buffers
+     - ``15_eco_port_pass_and_release_1_2.rst``
