@@ -15,8 +15,8 @@ merge in the east strip, each unit in its own colour over the top's own routing.
 
 ## Status
 
-**Release 1.2, signed off at both levels.** The figures come from run K (run record "Run K: the ECO stage's port
-pass, hold margin and slew limit, and release 1.2"), one `make -k -j2 signoff NUM_CORES=12 SIGNOFF_FLAGS=--release`
+**Release 1.2 (tag `v1.2`), signed off at both levels.** The figures come from run K (run record "Run K: the ECO
+stage's port pass, hold margin and slew limit, and release 1.2"), one `make -k -j2 signoff NUM_CORES=12 SIGNOFF_FLAGS=--release`
 from a clean checkout of commit `6742298`, in which sign-off's lock check ran, and which ran `signoff run --release`
 on both levels inside the one run:
 
