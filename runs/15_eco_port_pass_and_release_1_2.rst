@@ -265,7 +265,7 @@ was stopped, so it counts for nothing. The rest of the die has not been drawn.
 Release 1.2
 -----------
 
-Release 1.2 is tagged on the commit that adds this record. Its README table, the integration notes and the hand-off
+Release 1.2 is tagged ``v1.2``. Its README table, the integration notes and the hand-off
 views (``make handoff`` inside run K) come from run K; the README's picture is ``make top-layout-image`` on run K's
 final database and GDS. ``runs/signoff.csv`` keeps run J's figures, which run K's record check compared within 2%.
 ``make ci`` passed from a fresh clone of ad75332 (the flow of 6742298 and the plan) with an empty HOME: 7 passed, 0
