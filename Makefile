@@ -135,7 +135,7 @@ top-eco: top-route
 	$(MAKE) --no-print-directory $(TOP_RESULTS)/5_5_eco_vt.odb
 
 $(TOP_RESULTS)/5_4_eco.odb: $(TOP_RESULTS)/5_2_route.odb flow/$(TOP)/eco.tcl flow/$(TOP)/eco_extract.tcl \
-		flow/$(TOP)/clock_balance.tcl
+		flow/$(TOP)/clock_balance.tcl flow/common/hold_cells.tcl
 	rm -f $@
 	$(call orfs,$(TOP)) run RUN_SCRIPT=$(CURDIR)/flow/$(TOP)/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	$(call orfs,$(TOP)) run RUN_SCRIPT=$(CURDIR)/flow/$(TOP)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco

@@ -73,6 +73,8 @@ export SLEW_MARGIN = 20
 # FF moved by -11.4 ps at the 5th percentile and -16.3 ps at the 1st, so 15 ps leaves about one hop in a hundred to the
 # ECO stage's repair.
 export SHIFT_HOLD_SLACK_MARGIN = 15
+# Hold repairs, and only they, may use the kit's delay cells, which the platform otherwise bars (hold_cells.tcl).
+export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/common/grt_scan_hold.tcl

@@ -14,6 +14,7 @@ read_sdc $::env(BLOCK_SDC)
 set_propagated_clock [all_clocks]
 
 source $::env(FLOW_DIR)/common/shift_mode.tcl
+source $::env(FLOW_DIR)/common/hold_cells.tcl
 proc report_eco {when} {
   foreach corner {slow fast} {
     puts "eco: $when, func, $corner: setup [format %.1f [sta::worst_slack -max -corner $corner]] ps,\
@@ -57,7 +58,7 @@ foreach net [$block getNets] {
 # REPAIR
 # Margins stay small, so that the patch is a few dozen cells. The flow's steps bar the delay cells and the weakest
 # buffers, and a session of its own must bar them too: without it, run C's repair buffered two feeder nets with
-# HB1xp67 cells, whose routed slew reached 471 ps.
+# HB1xp67 cells, whose routed slew reached 471 ps. Only the hold repairs below free the delay cells (hold_cells.tcl).
 set_dont_use $::env(DONT_USE_CELLS)
 global_route -start_incremental
 
@@ -82,10 +83,10 @@ report_eco "after clock balance"
 set_max_transition $::env(ECO_SLEW_LIMIT) [current_design]
 repair_design -verbose
 repair_timing -setup -setup_margin 5 -verbose
-repair_timing -hold -hold_margin $::env(ECO_HOLD_SLACK_MARGIN) -verbose
+with_hold_delay_cells {repair_timing -hold -hold_margin $::env(ECO_HOLD_SLACK_MARGIN) -verbose}
 
 read_shift_sdc $::env(SHIFT_SDC)
-repair_timing -hold -hold_margin $::env(ECO_HOLD_SLACK_MARGIN) -verbose
+with_hold_delay_cells {repair_timing -hold -hold_margin $::env(ECO_HOLD_SLACK_MARGIN) -verbose}
 release_shift_sdc
 read_sdc $::env(BLOCK_SDC)
 set_propagated_clock [all_clocks]

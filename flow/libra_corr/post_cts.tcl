@@ -333,9 +333,12 @@ read_sdc $::env(BLOCK_SDC)
 estimate_parasitics -placement
 
 # Scan hops are flop-to-flop paths with no logic, so the chains between padded branches take many hold buffers, more
-# than the resizer's default share of the design. The functional repair leaves them to the shift repair below.
+# than the resizer's default share of the design. The functional repair leaves them to the shift repair below. Setup
+# is repaired first with the delay cells barred, and hold then with them freed (hold_cells.tcl).
 source $::env(FLOW_DIR)/common/scan_hold.tcl
-without_scan_hold {repair_timing_helper -max_buffer_percent 50}
+source $::env(FLOW_DIR)/common/hold_cells.tcl
+repair_timing_helper -setup -max_buffer_percent 50
+with_hold_delay_cells {without_scan_hold {repair_timing_helper -hold -max_buffer_percent 50}}
 
 # SHIFT REPAIR
 # The functional SDC holds scan_en constant, so neither its fanout nor the chains' hold is repaired above. Both are
@@ -346,7 +349,7 @@ estimate_parasitics -placement
 repair_design_helper
 detailed_placement -max_displacement {2000 400}
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $::env(SHIFT_HOLD_SLACK_MARGIN) -max_buffer_percent 50 -verbose
+with_hold_delay_cells {repair_timing -hold -hold_margin $::env(SHIFT_HOLD_SLACK_MARGIN) -max_buffer_percent 50 -verbose}
 release_shift_sdc
 read_sdc $::env(BLOCK_SDC)
 
