@@ -7,7 +7,7 @@ set failures {}
 source $::env(FLOW_DIR)/$::env(DESIGN_NAME)/floorplan_rules.tcl
 
 # SCAN FLOPS
-# The scan enable may reach a flop through the buffers that placement added.
+# The scan enable may reach a flop through the buffers that placement added, and through the hold repair's delay cells.
 proc buffered_source {net} {
   while {$net ne "NULL"} {
     set driver ""
@@ -16,7 +16,7 @@ proc buffered_source {net} {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    if {$driver eq "" || ![regexp {^(BUF|HB\d)} [[$driver getMaster] getName]]} {
       return $net
     }
     set net [[$driver findITerm A] getNet]

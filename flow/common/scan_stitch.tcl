@@ -166,8 +166,9 @@ proc scan_stitch {head flops tail} {
 }
 
 # CHECK
-# Walks a chain back from its tail to its head. Returns the head's name and the flops passed, counting a hardened
-# block's own chain (scan_out[N] back to scan_in[N] of the same instance) as one crossing.
+# Walks a chain back from its tail to its head, through buffers and the hold repair's delay cells (HB1xp67 to HB4xp67,
+# whose input is A as well). Returns the head's name and the flops passed, counting a hardened block's own chain
+# (scan_out[N] back to scan_in[N] of the same instance) as one crossing.
 proc scan_trace {tail} {
   set net [$tail getNet]
   set length 0
@@ -185,7 +186,7 @@ proc scan_trace {tail} {
     if {[string match SDFH* [$master getName]]} {
       incr length
       set net [[$inst findITerm SI] getNet]
-    } elseif {[string match BUF* [$master getName]]} {
+    } elseif {[regexp {^(BUF|HB\d)} [$master getName]]} {
       set net [[$inst findITerm A] getNet]
     } elseif {[$master isBlock] && [regexp {^scan_out\[(\d+)\]$} $pin -> index]} {
       lappend crossings [$inst getName]/$index
