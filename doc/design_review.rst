@@ -169,6 +169,12 @@ The latest review of the implementation listed five findings. Each is given belo
        scan hops at 5 ps gave 8,398 at global route and was not routed. The aim of at most 12,000 is missed; what
        limits it is the spread between the estimates that the tree step and global route repair on and the
        extraction after the ECO stage's full reroute. The tile's 1,640 stay, since the same scoping saved 17 there.
+       On main after release 1.2 the top's hold repairs may use the kit's delay cells, which the platform bars from
+       every repair: one ``HB4xp67`` gives about the delay of two ``BUFx2`` for 70% of their area, and run K's 13,867
+       buffers formed 9,003 chains. Every margin is kept. Run L, a ``--record`` run from run K's placement, passes
+       sign-off at both levels with 8,114 hold cells (828.1 um2 against 1,010.9), 9,130.5 um2 of cell area, 176.57 mW
+       and setup +17.5 ps (run record "Run L: the kit's delay cells for hold repair, and the DRC draws on release
+       1.2"). The aim is met there; the finding closes with a clean release run of main.
      - open
    * - IR5
      - ``warp_in`` and ``frame1_in`` are two copies of one stream input that differ only in the row length.

@@ -119,8 +119,9 @@ Estimates and what was not checked
 
 - The SRAMs are the kit's ``fakeram7_256x256``, whose timing and power views are typical only. The top's timing on
   paths into and out of the SRAMs, its power and its static drop are estimates in that respect.
-- Sign-off's DRC deck draws 519 of the top's 2,592 windows. A second draw on run K's database (``--seed 3``) was
-  clean too, so at most 1,038 windows (40% of the die) have been drawn.
+- Sign-off's DRC deck draws 519 of the top's 2,592 windows. Two more draws on run K's database (``--seed 3`` and
+  ``--seed 2``) were clean too. The three draws overlap; together they cover about 1,030 to 1,050 windows, about 40%
+  of the die (run record "Run L: the kit's delay cells for hold repair, and the DRC draws on release 1.2").
 - The tiles' Liberty views carry no slew limit on their inputs. Inside this block the top's ECO repair and flat
   timing hold those pins to the library's 320 ps (run K: no pin over in flat timing). A user of the tile's views on
   its own must do the same.

@@ -515,7 +515,10 @@ placement. At the top, each chain is ordered again after the clock tree, leaf by
 ten flops at each end kept near the scan pins, so that few hops cross between differently padded leaves; a hop left
 over 60 um gets a buffer. The shift mode needs its own repair after the tree: ``scan_en`` is held at 0 in the
 functional SDC, so only a repair under the shift constraints buffers it. The kit's SI hold check also holds with SE
-at 0, so the top's functional repairs leave the SI pins out and the shift repair fixes the chains' hold at 15 ps. Scan ports are
+at 0, so the top's functional repairs leave the SI pins out and the shift repair fixes the chains' hold at 15 ps. The
+top's hold repairs, and only they, may use the kit's delay cells (``HB1xp67`` to ``HB4xp67``), so that one cell takes
+the place of a chain of buffers; a second pass in buffers mends an endpoint whose setup slack can't take a delay
+cell. Scan ports are
 declared in the RTL with outputs tied low, so that the tile's LEF, Liberty and RTL agree.
 
 Verification

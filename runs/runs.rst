@@ -325,3 +325,15 @@ tile's database of that time, so they are estimates until the tile is routed.
      - 0 (519 windows)
      - 9,307 (top's own cells), 13,867 hold buffers
      - ``15_eco_port_pass_and_release_1_2.rst``
+   * - run L: ``make -j2 signoff`` with ``--record`` from run K's placement, hold repairs with the kit's delay cells
+     - top (tile: run K's)
+     - 1c178b1
+     - GDS, full sign-off (tile PASS, 27 checks; top PASS, 29 checks, record written), own checks 10 of 11 (the
+       floorplan check's chain trace, fixed in 377c88b, then passing on run L's database)
+     - +17.5
+     - 0
+     - +6.3 at FF, +16.9 at SS (sign-off)
+     - 0
+     - 0 (519 windows)
+     - 9,130 (top's own cells), 8,114 hold cells
+     - ``16_hold_delay_cells.rst``

@@ -30,6 +30,19 @@ instead of 179.08 mW (clock network 10.38 instead of 11.44 mW), and its worst sl
 databases. `make ci` passes from a fresh clone of `ad75332` (the flow of `6742298` and the plan) with an empty HOME:
 7 passed, 0 failed, 19 minutes at `NUM_CORES=3`.
 
+**After release 1.2 (main, not released).** Commit `1c178b1` lets the top's hold repairs use the kit's delay cells
+(`HB1xp67` to `HB4xp67`), which the platform bars from every repair and which stay barred for setup and slew repair;
+every hold margin is kept. Commit `377c88b` lets the project's scan-chain trace look through those cells. Run L (run
+record "Run L: the kit's delay cells for hold repair, and the DRC draws on release 1.2"), a
+`make -k -j2 signoff NUM_CORES=12 SIGNOFF_FLAGS=--record` of `1c178b1` whose build began from run K's placement,
+gave SIGNOFF PASS at both levels (27 and 29 checks) with 8,114 hold cells at the top instead of 13,867, 9,130.5 um2 of
+cell area (9,307.4), 176.57 mW (177.48), setup +17.5 ps at SS (+4.5) and hold +6.3 ps at FF (+8.7). Its own checks
+passed 10 of 11: the floorplan check's chain trace stopped at the delay cells, and with `377c88b` it passes on run
+L's database. `runs/signoff.csv` now holds run L's figures, which the record check of a run of main compares against;
+release 1.2 built from its tag compares against the file at its tag. `make ci` passes from a fresh clone of `377c88b`
+with an empty HOME: 7 passed, 0 failed, 23 minutes at `NUM_CORES=3`. The change is released only by one clean
+`make -k -j2 signoff SIGNOFF_FLAGS=--release` of main.
+
 Release 1.1.1 stays at its tag `v1.1.1`. Its flat timing, read again with the flat slew check of this release, has
 five pins inside tiles over the library's 320 ps slew limit (416.0 ps worst, at a tile's `scan_in` input buffer),
 which no check of that release judged (design review, finding IR6).
@@ -51,7 +64,7 @@ The table gives release 1.2's figures.
 | port skew | at most 50 ps from the mean | 34.9 ps at SS, 25.6 ps at FF | top sign-off |
 | slew | at most 320 ps | top: 0 pins over, worst 297.5 ps at SS; tile: worst 278.8 ps; flat across both levels: 0 pins over; clock slew at most 55.9 ps at TT (limit 60) | sign-off, flat timing |
 | SLVT share | at most 35% a level | tile 20.8%, top 8.1%, routed | `scripts/slvt_share.py` |
-| DRC | no class of error beyond a stock block's | tile clean; top clean on the 519 windows that the deck draws, and on 519 more in a second draw (`--seed 3`) | sign-off |
+| DRC | no class of error beyond a stock block's | tile clean; top clean on the 519 windows that the deck draws, and in two more draws of 519 (`--seed 3`, `--seed 2`), about 40% of the die in all | sign-off |
 | static IR drop | at most 3% (top 2.0%, tile 1.0%) | tile 0.52%; top 1.61% on VDD and 1.62% on VSS | sign-off |
 | scan chains | every chain shifts | tile 4 of 4, top 33 of 33 in the final netlists | `scripts/scan_shift.sh` |
 | setup and hold uncertainty | 30 ps and 8 ps | in both levels' SDCs | sign-off |
@@ -65,11 +78,12 @@ in that respect.
 
 The RTL is frozen at commit `8969139`; a later RTL change needs a reason from a report, a review or a failing test.
 
-Open: release 1.2 passes every sign-off check and own check. One aim of its work is missed: at most 12,000 hold
-buffers at the top (13,867; the best full run, run J, had 13,554). Setup slack at SS is +4.5 ps against run J's
-+18.7 ps (the specification's 0 is met). Sign-off's DRC deck draws 519 of the top's 2,592 windows; a second draw on
-run K's database (`--seed 3`) found no judged marker either, so at most 1,038 windows (40% of the die) have been
-drawn; a third draw was stopped unfinished.
+Open: release 1.2 passes every sign-off check and own check. One aim of its work is missed in the release: at most
+12,000 hold buffers at the top (13,867). Run L meets it on main (8,114), but is not a clean release run, so no release
+carries it yet. Setup slack at SS is +4.5 ps in release 1.2 (the specification's 0 is met). Sign-off's DRC deck draws
+519 of the top's 2,592 windows; two more draws on run K's database (`--seed 3`, `--seed 2`) found no judged marker
+either. The three draws overlap and together cover about 1,030 to 1,050 windows, about 40% of the die
+(`scripts/drc_windows.py`).
 
 Known weaknesses:
 
@@ -81,9 +95,10 @@ Known weaknesses:
   tile's input cell sees through the top's wire. The ECO stage's repair sets its own limit on those pins, and flat
   timing (an own check) holds every pin of both levels to its library's limit. Release 1.1.1 had five such pins
   over 320 ps (design review, finding IR6).
-- The top carries 13,867 hold buffers (design review, finding IR4): 7,547 on scan hops, 3,258 behind the stream input
-  ports and 2,629 on functional paths inside the top. The tile keeps its 1,640 (969 on scan hops), since the same
-  scoping saved only 17 there.
+- Release 1.2's top carries 13,867 hold buffers (design review, finding IR4): 7,547 on scan hops, 3,258 behind the
+  stream input ports and 2,629 on functional paths inside the top. On main the top's hold repairs use delay cells, and
+  run L has 8,114 (5,513 on scan hops, 1,078 behind the input ports, 1,300 functional inside the top). The tile keeps
+  its 1,640 (969 on scan hops), since the scoping saved only 17 there; delay cells were not tried in the tile.
 - The top's Liberty views model each output's own wire as part of the outside load, so `m_cost_tvalid` reads about
   11 ps early in clock-to-output at SS against the block's own timing.
 - The tile's 150 ps insertion cap of the plan holds without the 5% derate (144.6 ps) and is 1.8 ps over with it.
