@@ -204,6 +204,13 @@ The SLVT share rose from 8.1% to 9.1% (4,656 of 51,325 cells); the cause was not
 Views: the top's Liberty views against its own timing read ``m_cost_tvalid`` 11.1 ps early in clock-to-output at SS
 and 5.6 ps at FF (run K: 11.1 and 5.7), the same known difference of the output's own wire.
 
+``signoff run signoff/libra_corr.toml --release`` on run L's top databases, alone with its own ``--out`` (08:23 to
+09:37 UTC, beside the DRC draw below), gave **SIGNOFF PASS**, 30 checks, the lock check and the record check against
+the renewed ``runs/signoff.csv`` (19 of 19) among them.
+
+A DRC draw on run L's final database (``--seed 2``, own ``--out``, 08:19 to 09:23 UTC beside other work) found 0
+judged markers in 519 windows (330,753 in rules that stock blocks break too).
+
 What run L does not settle: it is a ``--record`` run seeded from run K's placement, not a clean run of a release
 commit, and its own checks passed 10 of 11 inside the run (11 of 11 with the fixed trace, run alone). Release 1.2
 stays the signed-off release; the change goes into a release only through one clean ``make -k -j2 signoff`` with

@@ -38,7 +38,8 @@ record "Run L: the kit's delay cells for hold repair, and the DRC draws on relea
 gave SIGNOFF PASS at both levels (27 and 29 checks) with 8,114 hold cells at the top instead of 13,867, 9,130.5 um2 of
 cell area (9,307.4), 176.57 mW (177.48), setup +17.5 ps at SS (+4.5) and hold +6.3 ps at FF (+8.7). Its own checks
 passed 10 of 11: the floorplan check's chain trace stopped at the delay cells, and with `377c88b` it passes on run
-L's database. `runs/signoff.csv` now holds run L's figures, which the record check of a run of main compares against;
+L's database. `signoff run --release` on run L's top databases alone passed too (30 checks), and a DRC draw on them
+(`--seed 2`) was clean. `runs/signoff.csv` now holds run L's figures, which the record check of a run of main compares against;
 release 1.2 built from its tag compares against the file at its tag. `make ci` passes from a fresh clone of `377c88b`
 with an empty HOME: 7 passed, 0 failed, 23 minutes at `NUM_CORES=3`. The change is released only by one clean
 `make -k -j2 signoff SIGNOFF_FLAGS=--release` of main.
