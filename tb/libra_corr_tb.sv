@@ -1145,6 +1145,9 @@ module libra_corr_tb;
     // Last bands of two rows and of one row
     partial_job("w32_h10");
     partial_job("w32_h9");
+
+    // A last band of one row before each stripe change
+    partial_job("w96_h17");
   endtask
 
   // A transfer presented while the port was closed must be taken at the first cfg_clk edge that may take it.
