@@ -97,8 +97,9 @@ Frame-2 rows arrive stripe by stripe and take ring slots in arrival order, count
 image (columns 0 to 3 of stripe 0 and 36 to 39 of the last stripe), whatever the stream carries there (DR12).
 
 The feeder keeps ``read_low``, the job row number of the lowest row that the current pass or any later pass still
-reads. It is set at the start of each pass to the row ``max(0, y0 + dy)`` of the current stripe. The writer may store row
-``q`` only while ``q < read_low + 24``, so it never overwrites a row that is still to be read. A pass starts only when
+reads. It is set at the start of each pass to the row ``min(max(0, y0 + dy), H)`` of the current stripe, so it never
+passes the first row of the next stripe. The writer may store row ``q`` only while ``q < read_low + 24``, so it never
+overwrites a row that is still to be read, the rows of the next stripe's first band among them. A pass starts only when
 every row that it reads (up to ``min(y0 + dy + 7, H - 1)``) has been stored completely. A pass reads at most 8 rows
 above ``read_low``, so the writer can always reach them and the two never wait on each other. At a stripe change the
 new stripe's rows simply follow in the ring, and the writer fills every slot that the old stripe's last band no longer
@@ -298,6 +299,14 @@ Crossing rules:
   held is merged into it, which the sticky bit cannot tell apart.
 - WIDTH, HEIGHT and the core-ready level cross as plain timed paths. WIDTH and HEIGHT are stable for at least one
   ``cfg_clk`` cycle before a START can follow them.
+
+The two clocks reach pins that lie side by side, but along branches of the SoC's tree that part at some point above
+the block. The crossings are timed with either clock's edge up to 50 ps ahead of the other's at the pins, at every
+corner. Each mode's SDC sets an inter-clock uncertainty of 80 ps for setup and 58 ps for hold in both directions,
+the clocks' own 30 and 8 ps plus the 50 ps, since an inter-clock term replaces a clock's own. A SoC tree meets the
+50 ps when the two branches below their last common point are balanced to 10 ps and each is at most 400 ps long,
+because the 5% derate on both then spends 2 x 0.05 x 400 = 40 ps. The crossings are few, so the hold padding that
+the 50 ps costs at the fast corner is a few delay cells on each crossing bit.
 
 Resets
 ~~~~~~
@@ -542,7 +551,8 @@ cost beat of every tile with the reference model's cases in ``tests/cases/``. It
      - width 96 and height 32, three stripes, band time at each stripe change (DR2), then the first two stripes of a
        width-1,280 job, aborted by a core reset, and a job after it
    * - partial
-     - heights 20, 10 and 9 (the last band has four, two and one rows), and width 32
+     - heights 20, 10 and 9 at width 32 (the last band has four, two and one rows), then width 96 and height 17
+       (``w96_h17``), a last band of one row before each stripe change
    * - resets
      - each reset alone in mid-traffic and both together, at minimum length from a random start, a START in the first
        cycle after each reset ends and one during the core reset (DR4)

@@ -63,7 +63,7 @@ module feeder
   logic              last_period_of_job;
   logic [3:0]        band_tiles;          // active tiles, 1 to 8
   logic [3:0]        rows_clamped;        // band_rows, at most 15
-  logic signed [5:0] pass_offset;         // dy, or 0 where y0 + dy is above the image
+  logic signed [5:0] pass_offset;         // min(max(0, y0 + dy), H) - y0
   logic [11:0]       next_band_rows;
   logic [17:0]       next_band_base;
   logic [17:0]       next_stripe_base;
@@ -83,7 +83,11 @@ module feeder
     last_period_of_job <= period == PERIOD_LAST && pass == PASS_LAST && band_rows <= 12'(TILES) && stripes_left == '0;
     band_tiles <= band_rows < 12'(TILES) ? band_rows[3:0] : 4'(TILES);
     rows_clamped <= band_rows > 12'd15 ? 4'd15 : band_rows[3:0];
-    pass_offset <= band_first && pass < 4'(RADIUS) ? 6'sd0 : 6'(pass) - 6'(RADIUS);
+    // The ring's read_low never passes the next stripe's first row, so that the
+    // rows of that stripe's first band keep their slots until it reads them.
+    pass_offset <= band_first && pass < 4'(RADIUS) ? 6'sd0
+                 : pass > 4'(RADIUS) && band_rows < 12'(pass - 4'(RADIUS)) ? 6'(band_rows[3:0])
+                 : 6'(pass) - 6'(RADIUS);
     next_band_rows <= band_rows - 12'(TILES);
     next_band_base <= row_base + 18'(TILES);
     next_stripe_base <= row_base + 18'(band_rows);

@@ -249,6 +249,32 @@ report_tns -min
 report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout input_pins}
 report_checks -path_delay min -format full_clock_expanded -fields {slew cap fanout input_pins}
 
+# CLOCK CROSSINGS
+# Their uncertainty carries the pin skew between clk and cfg_clk that the SoC may bring. The functional mode has
+# crossings both ways.
+puts ""
+puts [format "%-18s %12s %12s" crossing "setup (ps)" "hold (ps)"]
+foreach {from to} {clk cfg_clk cfg_clk clk} {
+  set row [format "%-18s" "$from to $to"]
+  foreach side {max min} {
+    set ends [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $side \
+      -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $ends]} {
+      append row [format " %12s" "no paths"]
+      if {$mode eq "func"} {
+        lappend failures "no [expr {$side eq "max" ? "setup" : "hold"}] path from $from to $to"
+      }
+      continue
+    }
+    set slack [get_property [lindex $ends 0] slack]
+    foreach end $ends {
+      set slack [expr {min($slack, [get_property $end slack])}]
+    }
+    append row [format " %12.1f" $slack]
+  }
+  puts $row
+}
+
 # ACCUMULATE LOOPS
 # Each PE's accumulator feeds itself through one adder and a select. Its paths run from any bit of the register to
 # the D pin of any bit, so scan connections between its bits are not counted.

@@ -5,6 +5,14 @@ create_clock -name cfg_clk -period 2000 [get_ports cfg_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# The SoC may bring either clock's edge to its pin up to 50 ps before the other's. An inter-clock uncertainty
+# replaces the clocks' own, so the crossings carry both.
+set pin_skew 50
+foreach {from to} {clk cfg_clk cfg_clk clk} {
+  set_clock_uncertainty -setup [expr {30 + $pin_skew}] -from [get_clocks $from] -to [get_clocks $to]
+  set_clock_uncertainty -hold [expr {8 + $pin_skew}] -from [get_clocks $from] -to [get_clocks $to]
+}
+
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
