@@ -152,7 +152,9 @@ Both input streams carry the image stripe by stripe, and within a stripe row 0 t
 - Frame 1 (``s_frame1``): each row is 32 vectors, columns ``32s`` to ``32s+31``.
 
 A job accepts exactly ``(W/32) x H`` rows on each stream. Both ``tready`` outputs are low while no job runs. Within a job
-they follow the block's buffer space, and the source must keep ``tvalid`` and the beat until ``tready``. ``tlast`` is
+they follow the block's buffer space, and the source must keep ``tvalid`` and the beat until ``tready``. Each source
+must offer its beats without waiting on the other stream, since the block can hold one stream back until it has taken
+rows of the other. ``tlast`` is
 checked against the geometry. A ``tlast`` on a beat that is not the last of its row, or a last beat without ``tlast``,
 sets the stream's sticky error bit in STATUS. The block still counts rows by the geometry, and the job goes on.
 
@@ -284,11 +286,14 @@ Starting a job
 
 The driver writes WIDTH and HEIGHT, then writes 1 to START. The core takes the START in its first ``clk`` cycle and
 copies the geometry into its own registers, so later writes to WIDTH and HEIGHT apply to the next job only. BUSY is set
-from the next cycle until the job's last cost beat has been accepted, and DONE is set then. A START is dropped, and sets
-an error bit instead, in two cases:
+from the next cycle until the job's last cost beat has been accepted, and DONE is set then. A STATUS read accepted
+after START's write response shows BUSY, or the START's error bit. A START is dropped, and sets an error bit instead,
+in two cases:
 
 - BUSY is set: START_BUSY. The running job is not affected.
 - WIDTH is not a multiple of 32 or lies outside 32 to 2,048, or HEIGHT lies outside 8 to 2,048: GEOMETRY.
+
+When both hold, only START_BUSY is set.
 
 Contention
 ----------
@@ -301,7 +306,7 @@ Where two requests meet on one address or resource, the outcome is fixed:
    * - case
      - outcome
    * - write and read valid in the same cycle
-     - The slave handles one transfer at a time. The write is accepted first, and the read returns the value after the
+     - The slave takes no new request while a response is owed. The write is accepted first, and the read returns the value after the
        write.
    * - ``s_axil_awvalid`` without ``s_axil_wvalid``, or the reverse
      - Nothing is accepted until both are valid. AW and W are then accepted in the same cycle.
@@ -333,7 +338,8 @@ first ``clk`` edge that samples ``rst_n`` low and ``r`` the first that samples i
      - 16 ``clk`` cycles
      - Aborts the job and empties every pipeline, buffer and FIFO. BUSY clears and DONE is not set. The registers keep
        their values. Both ``tready`` outputs are low after edge ``e + 5``, and ``m_cost_tvalid`` after edge ``e + 6``,
-       until the core has left reset.
+       until the core has left reset. An event on a beat accepted up to edge ``e + 3`` is recorded, one at ``e + 4``
+       only when ``e`` is a ``cfg_clk`` edge, and none after that, where the job counts as aborted.
    * - ``cfg_rst_n``
      - 4 ``cfg_clk`` cycles
      - Returns the registers to their reset values. ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``,
@@ -347,10 +353,12 @@ No port accepts a transfer while the logic behind it is in reset:
 - The AXI4-Lite port closes on ``rst_n`` itself. A transfer can complete at a ``cfg_clk`` edge up to ``e + 1`` and at
   none after it. A START accepted then reaches the core at ``e + 3``, while the core is still out of reset, and the
   reset then aborts the job it started.
-- After ``rst_n`` rises, the AXI4-Lite ready outputs rise at edge ``r + 7`` or ``r + 8``, whichever is a ``cfg_clk``
-  edge, and the first transfer completes at ``r + 9`` or ``r + 10``. The core has then left reset.
+- The ready outputs rise one ``cfg_clk`` cycle after a valid request, never ahead of one. After ``rst_n`` rises, a
+  waiting request's ready outputs rise at edge ``r + 7`` or ``r + 8``, and it completes at ``r + 9`` or ``r + 10``.
+  The core has then left reset.
 - After ``cfg_rst_n`` rises (first sampled high at ``cfg_clk`` edge ``L``), the first transfer completes at ``L + 2``
-  ``cfg_clk`` cycles. A transfer completed at edge ``K`` itself gets no response, since the reset clears it.
+  ``cfg_clk`` cycles. A transfer completed at edge ``K`` itself gets no response, since the reset clears it. A START
+  completed at ``K`` still starts its job.
 
 A transfer presented while the port is closed waits, since the ready outputs are low, and completes normally when the
 port opens.
