@@ -32,8 +32,22 @@ proc cb_clock_tree_paths {library} {
   return $paths
 }
 
-# The unit of a register: the clock gate above it, or else the leaf buffer that drives it.
+# The unit of a register: the clock gate above it, or else the leaf buffer that drives it. A register on a net that
+# also feeds buffers or gates further down is a unit of its own, so that a pad ahead of it delays nothing else.
+proc cb_branches {net} {
+  foreach load [$net getITerms] {
+    set master [[[$load getInst] getMaster] getName]
+    if {[$load isInputSignal] && ([string match BUF* $master] || [string match ICG* $master])} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc cb_unit {iterm} {
+  if {[cb_is_register_clock $iterm] && [$iterm getNet] ne "NULL" && [cb_branches [$iterm getNet]]} {
+    return $iterm
+  }
   set first ""
   set hop $iterm
   for {set depth 0} {$depth < 8} {incr depth} {

@@ -140,8 +140,8 @@ proc mean_arrival {iterms {offset 0.0}} {
   return [expr {$total / [llength $iterms] + $offset}]
 }
 
-# Each unit is a pin to pad ahead of, the registers behind it and the delay beyond them. Units are grouped by the
-# root above them.
+# Each unit is the pins to pad ahead of, the registers behind them and the delay beyond them. Units are grouped by
+# the root above them.
 set roots [dict create]
 foreach tap $::clock_taps {
   set pins {}
@@ -158,15 +158,23 @@ foreach root [concat $::clock_local_roots clock_config_root] {
   foreach net [tree_nets [$block findNet $root]] {
     set driver [[$net getFirstOutput] getInst]
     set registers {}
+    set branches 0
     foreach iterm [$net getITerms] {
+      set master [[[$iterm getInst] getMaster] getName]
       if {[is_register_clock $iterm]} {
         lappend registers $iterm
-      } elseif {[string match ICG* [[[$iterm getInst] getMaster] getName]] && [$iterm isInputSignal]} {
+      } elseif {[string match ICG* $master] && [$iterm isInputSignal]} {
         lappend units [list $iterm [tree_sinks [[[$iterm getInst] findITerm GCLK] getNet]] 0.0]
+        incr branches
+      } elseif {[string match BUF* $master] && [$iterm isInputSignal]} {
+        incr branches
       }
     }
+
+    # The tree builder can hang a register on a net that also feeds buffers or gates further down. Such registers
+    # are padded at their own pins, since a pad ahead of the driver would delay the whole branch below it.
     if {[llength $registers]} {
-      lappend units [list [$driver findITerm A] $registers 0.0]
+      lappend units [list [expr {$branches ? $registers : [$driver findITerm A]}] $registers 0.0]
     }
   }
   dict set roots $root [list [[$block findInst ${root}_buffer] findITerm A] $units]
@@ -199,7 +207,7 @@ dict for {root entry} $roots {
 set latest {}
 dict for {root entry} $roots {
   foreach unit [lindex $entry 1] {
-    lappend latest [list [mean_arrival {*}[lrange $unit 1 2]] [pin_name [lindex $unit 0]] [llength [lindex $unit 1]]]
+    lappend latest [list [mean_arrival {*}[lrange $unit 1 2]] [pin_name [lindex $unit 0 0]] [llength [lindex $unit 1]]]
   }
 }
 foreach entry [lrange [lsort -real -decreasing -index 0 $latest] 0 9] {
@@ -212,11 +220,11 @@ puts "clock tree: tiles' mean [format %.1f $tile_mean] ps, target [format %.1f $
 # pad drives one pin, and a BUFx2 chain gives the delay of a BUFx4 chain for about two thirds of the power.
 set pad_master BUFx2_ASAP7_75t_SL
 set pad_count 0
-proc pad {iterm master count} {
-  set inst [$iterm getInst]
+proc pad {iterms master count} {
+  set inst [[lindex $iterms 0] getInst]
   lassign [$inst getLocation] x y
   for {set index 0} {$index < $count} {incr index} {
-    insert_buffer -buffer_cell $master -load_pins [list [pin_name $iterm]] \
+    insert_buffer -buffer_cell $master -load_pins [lmap iterm $iterms {pin_name $iterm}] \
       -location [list [microns $x] [microns [expr {$y + 270}]]] -buffer_name clock_pad_buffer -net_name clock_pad
   }
 }
