@@ -457,7 +457,9 @@ registers is more than 30 um from the centre: the feeder's lane registers lie on
 and one such group had its buffer legalised beside the SRAM, 40 um from half of its registers, whose clock slew was
 then 180 ps at TT. Each plain root gets a tree from the tree builder. Pads of BUFx2 are then placed, first ahead of
 each root in up to three rounds and then ahead of each gate and each leaf buffer, to bring every group to the mean
-arrival of the tiles' registers or the latest group, whichever is later. The SRAM clock pins hang on the register tree
+arrival of the tiles' registers or the latest group, whichever is later. A register that the tree builder hangs on
+a net which also feeds buffers or gates further down is padded at its own clock pin, since a pad ahead of that net's
+driver would delay the whole branch below it. The SRAM clock pins hang on the register tree
 60 ps ahead of their neighbours, which covers the SRAMs' input hold, and a root above an SRAM stops at that lead.
 Scan chains are then ordered leaf by leaf (Scan below). The placement estimate that these pads are chosen on reads the
 long trunk and feed wires slow and the leaf wires fast, so it ranks the regions otherwise than the extraction does.

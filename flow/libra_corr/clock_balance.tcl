@@ -165,6 +165,9 @@ proc cb_pad {iterm master count} {
     insert_buffer -buffer_cell $master -load_pins [list [cb_pin_name $iterm]] \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns [expr {$y + 270}]]] \
       -buffer_name clock_balance_buffer -net_name clock_balance
+
+    # The pad drives only the unit's pin beside it, so its net drops the rule copied from the trunk.
+    [$iterm getNet] setNonDefaultRule NULL
   }
 }
 

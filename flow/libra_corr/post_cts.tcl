@@ -295,6 +295,15 @@ for {set round 0} {$round < 3} {incr round} {
     break
   }
 }
+
+# A pad takes the non-default rule of the net that it splits, though it drives only the next pad or its unit's pin
+# beside it. With the trunk's rule, the chains that stand between the SRAM columns overflowed the global router
+# there in every pass.
+foreach net [$block getNets] {
+  if {[string match clock_pad* [$net getName]]} {
+    $net setNonDefaultRule NULL
+  }
+}
 estimate_parasitics -placement
 
 # REPORT
