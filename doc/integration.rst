@@ -24,10 +24,17 @@ Clocks and resets
 -----------------
 
 ``clk`` (1.0 GHz) and ``cfg_clk`` (500 MHz) must come from one generator with rising edges aligned. Every crossing
-inside is a timed path, so the SoC must not make the two asynchronous. The core clock's insertion must be at most
-595 ps from the ``clk`` pin to every register, with at most 100 ps of skew, to balance with the warp engine and the
-flow-update block. Run K's flat figures, with extracted parasitics of both levels, each pin taken midway between its
-early and late arrival:
+inside is a timed path, so the SoC must not make the two asynchronous. At the pins, either clock's rising edge may
+come up to 50 ps before the other's, at every corner, and no more. Every crossing is timed with that skew in both
+directions and both modes. The Liberty views hold only boundary arcs, so the SoC's own timing cannot see these paths,
+and its tree must keep the two pins within 50 ps. Two branches balanced to 10 ps, each at most 400 ps long below their
+last common point, meet it with the 5% derate (LIBRA-CORR design specification, "Clocks, resets and modes"). Release
+1.2's layout, which the figures below describe, was timed with the two edges aligned at the pins. The 50 ps applies to
+the design from the frame-2 ring mend on, whose layout is not yet signed off.
+
+The core clock's insertion must be at most 595 ps from the ``clk`` pin to every register, with at most 100 ps of skew,
+to balance with the warp engine and the flow-update block. Run K's flat figures, with extracted parasitics of both
+levels, each pin taken midway between its early and late arrival:
 
 .. list-table::
    :header-rows: 1

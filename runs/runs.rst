@@ -337,3 +337,28 @@ tile's database of that time, so they are estimates until the tile is routed.
      - 0 (519 windows)
      - 9,130 (top's own cells), 8,114 hold cells
      - ``16_hold_delay_cells.rst``
+   * - run M: ``make -j2 signoff`` with ``--release`` of the frame-2 ring mend and the pin-skew constraints, empty
+       build folder
+     - both
+     - 052556e
+     - tile: GDS and sign-off (PASS, 28 checks); top: stopped in global routing (no convergence; tree-step skew
+       188.7 ps from a pad ahead of a branching net)
+     - not run
+     - not run
+     - not run
+     - about 1,300 when stopped
+     - not run
+     - top: 8,193 hold cells at the tree step
+     - ``17_ring_mend_and_pin_skew.rst``
+   * - run N: the same command with the tree step's two mends, from run M's tile and top placement
+     - top
+     - 54461c5
+     - GDS, full sign-off (tile PASS, 28 checks; top FAIL, setup at SS -3.7 ps and the record check on it), own
+       checks 9 of 11 (flat timing at SS: setup -11.6 ps, crossing -9.4 ps, insertion 602.9 ps)
+     - -3.7
+     - -4.6
+     - +3.4 at FF, +11.9 at SS (sign-off)
+     - 0
+     - 0 (519 windows)
+     - 9,223 (top's own cells), 8,762 hold cells
+     - ``17_ring_mend_and_pin_skew.rst``

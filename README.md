@@ -44,6 +44,24 @@ release 1.2 built from its tag compares against the file at its tag. `make ci` p
 with an empty HOME: 7 passed, 0 failed, 23 minutes at `NUM_CORES=3`. The change is released only by one clean
 `make -k -j2 signoff SIGNOFF_FLAGS=--release` of main.
 
+**Main after the frame-2 ring mend (not signed off).** Commit `052556e` mends the feeder: after a last band of one to
+three rows, the frame-2 ring's read limit passed the stripe's last row, and the writer stored the next stripe's rows
+over those of its first band (wrong costs for some heights with `H mod 8` of 1 to 3 on images of two or more stripes,
+for example width 96 and height 17). The testbench's run `partial` gains that case (`w96_h17`); it failed with 8
+errors before the mend and passes after it, with the other runs unchanged. The same commit times every crossing
+between `clk` and `cfg_clk` with 50 ps of skew between the two pins in either direction, which the integration notes
+now give the SoC. Commits `2ebe233` and `54461c5` mend two faults of the top's tree step that the new placement
+showed: a register on a branching tree net was padded ahead of the whole branch (skew 188.7 ps at the tree step, 68.2
+ps with the mend), and the clock pads' nets kept the trunk's non-default rule, which global routing could not fit
+between the SRAM columns. Run N (run record "Runs M and N: the frame-2 ring mend and the skew between the clock
+pins"), `make -k -j2 signoff NUM_CORES=12 SIGNOFF_FLAGS=--release` of `54461c5` begun from the tile and top placement
+of run M (which started from an empty build folder and was stopped in global routing), laid main out to GDS. The tile
+passes sign-off (28 checks). The top does not: setup at SS misses by 3.7 ps on two far-column feed paths, and flat
+timing at SS misses setup by 11.6 ps at a warp input port and 9.4 ps on a crossing into `cfg_clk`, with the latest
+`clk` register at 602.9 ps against the 595 ps insertion limit. Main therefore has no signed-off layout and no hand-off
+views. `make ci` passes from a fresh clone of `54461c5` with an empty HOME: 7 passed, 0 failed, 17.5 minutes at
+`NUM_CORES=3`.
+
 Release 1.1.1 stays at its tag `v1.1.1`. Its flat timing, read again with the flat slew check of this release, has
 five pins inside tiles over the library's 320 ps slew limit (416.0 ps worst, at a tile's `scan_in` input buffer),
 which no check of that release judged (design review, finding IR6).
@@ -77,14 +95,26 @@ The SRAMs have only a typical timing view and a typical power view, so the top's
 out of the SRAMs, the top's power and the top's static drop (which counts each SRAM's view plus 4 mW) are estimates
 in that respect.
 
-The RTL is frozen at commit `8969139`; a later RTL change needs a reason from a report, a review or a failing test.
+The RTL is frozen at commit `052556e`, the frame-2 ring mend, whose reason is the failing case `w96_h17` of the
+testbench's run `partial` (it was frozen at `8969139` before). A later RTL change needs a reason from a report, a
+review or a failing test.
 
-Open: release 1.2 passes every sign-off check and own check. One aim of its work is missed in the release: at most
-12,000 hold buffers at the top (13,867). Run L meets it on main (8,114), but is not a clean release run, so no release
-carries it yet. Setup slack at SS is +4.5 ps in release 1.2 (the specification's 0 is met). Sign-off's DRC deck draws
-519 of the top's 2,592 windows; two more draws on run K's database (`--seed 3`, `--seed 2`) found no judged marker
-either. The three draws overlap and together cover about 1,030 to 1,050 windows, about 40% of the die
-(`scripts/drc_windows.py`).
+Open on main: no layout of the frame-2 ring mend and the pin-skew constraints passes sign-off yet. Run N misses setup
+at SS by 3.7 ps (sign-off) and 11.6 ps (flat), a crossing into `cfg_clk` by 9.4 ps at SS (flat), and the core clock's
+insertion limit by 7.9 ps (flat). Its record gives the causes that were traced and the next changes. Once a run of
+main passes, its record gives the crossings' own worst setup and hold at SS and FF, and the figures in this README,
+the picture and the hand-off views move to it. Until then they stay release 1.2's.
+
+Release 1.2 carries the frame-2 ring fault: it computes wrong costs for some images whose height has `H mod 8` of 1
+to 3 and which span two or more stripes (for example width 96 and height 17), and its crossings between the clock
+pins were timed with the edges aligned, with no skew between the pins allowed for.
+
+Open in release 1.2: release 1.2 passes every sign-off check and own check. One aim of its work is missed in the
+release: at most 12,000 hold buffers at the top (13,867). Run L meets it on main (8,114), but is not a clean release
+run, so no release carries it yet. Setup slack at SS is +4.5 ps in release 1.2 (the specification's 0 is met).
+Sign-off's DRC deck draws 519 of the top's 2,592 windows; two more draws on run K's database (`--seed 3`, `--seed 2`)
+found no judged marker either. The three draws overlap and together cover about 1,030 to 1,050 windows, about 40% of
+the die (`scripts/drc_windows.py`).
 
 Known weaknesses:
 
