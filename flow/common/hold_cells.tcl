@@ -9,6 +9,10 @@
 # The repair inserts one cell type throughout, and skips an endpoint whose setup slack can't take that cell's delay
 # (about 75 ps at SS for HB4xp67), so the command then runs once more with the cells barred, and BUFx2 mends what is
 # left. With the variable unset or empty the command runs once, as it is.
+# Paths from the input ports are left to the buffer pass. A delay cell costs about three times its fast-corner delay
+# at SS and a BUFx2 about twice, and a port's budget counts from the mean clock arrival, which flat timing takes over
+# the tiles' registers as well and finds later than the top's own. In run N three HB4xp67 cells behind s_warp_tdata[3]
+# added 393 ps at SS, flat timing read that path at -11.6 ps, and the final database held it at +121.6 ps of hold at FF.
 proc with_hold_delay_cells {command} {
   if {![info exists ::env(HOLD_DELAY_CELLS)] || [string trim $::env(HOLD_DELAY_CELLS)] eq ""} {
     return [uplevel 1 $command]
@@ -19,7 +23,10 @@ proc with_hold_delay_cells {command} {
   }
   puts "hold cells: [llength $cells] delay cells freed for the hold repair"
   unset_dont_use $cells
+  set inputs [all_inputs -no_clocks]
+  set_false_path -hold -from $inputs
   set status [catch {uplevel 1 $command} result options]
+  unset_path_exceptions -hold -from $inputs
   set_dont_use $cells
   if {$status != 0} {
     return -options $options $result

@@ -55,10 +55,14 @@ set columns {}
 set channel_edges {}
 set tile_west {}
 set tile_east {}
+set tile_south {}
+set tile_north {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "corr_tile"} {
     lappend tile_west [microns [[$inst getBBox] xMin]]
     lappend tile_east [microns [[$inst getBBox] xMax]]
+    lappend tile_south [microns [[$inst getBBox] yMin]]
+    lappend tile_north [microns [[$inst getBBox] yMax]]
     lassign [centre [[$inst findITerm clk] getBBox]] x y
     lappend columns [format %.3f $x]
     lappend channel_edges $y
@@ -72,6 +76,8 @@ set channel_y [expr {([tcl::mathfunc::min {*}$channel_edges] + [tcl::mathfunc::m
 set root_x [expr {([lindex $columns 0] + [lindex $columns 3]) / 2}]
 set tile_west [tcl::mathfunc::min {*}$tile_west]
 set tile_east [tcl::mathfunc::max {*}$tile_east]
+set tile_south [tcl::mathfunc::min {*}$tile_south]
+set tile_north [tcl::mathfunc::max {*}$tile_north]
 set trunk_x [expr {$pin_x + 2.0}]
 
 # SINKS
@@ -155,11 +161,14 @@ foreach iterm $tile_pins {
 }
 
 # REGIONS
-# The top's registers fall into three regions. The buffers and ports west of the tiles lie beside the trunk's north
-# leg, the merge lies east of the tiles, and the feed stages lie in the channel at each tile column. Each region has
-# local roots for plain registers and for clock gates, so that the gated trees can be padded apart from the plain
-# ones. The west region has a pair for each half of the row, and the merge, the farthest from the pin, one for each
-# quarter of its height to keep its trees shallow. The roots stand at the centre of their sinks.
+# The top's registers fall into four regions. The buffers and ports west of the tiles lie beside the trunk's north
+# leg, the merge lies east of the tiles, the feed stages lie in the channel at each tile column, and the job control
+# lies in the strip south of the tiles. Each region has local roots for plain registers and for clock gates, so that
+# the gated trees can be padded apart from the plain ones. The west region has a pair for each half of the row, and
+# the merge, the farthest from the pin, one for each quarter of its height to keep its trees shallow. The roots stand
+# at the centre of their sinks. Registers in the strips south or north of the tiles take roots of their own by column:
+# in run N the job control shared its column's channel root, whose tree then ran from the channel to below the tiles
+# and back, and whose channel leaves, at 634.9 ps, set the tree step's target for every other unit.
 set east_bands 4
 set east_edges {}
 set east_heights [lsort -real [lmap iterm [concat $register_pins $gate_pins] {
@@ -174,7 +183,8 @@ for {set band 1} {$band < $east_bands} {incr band} {
 }
 
 proc region_of {iterm} {
-  upvar tile_west tile_west tile_east tile_east columns columns channel_y channel_y east_edges east_edges
+  upvar tile_west tile_west tile_east tile_east tile_south tile_south tile_north tile_north columns columns \
+    channel_y channel_y east_edges east_edges
   lassign [centre [[$iterm getInst] getBBox]] x y
   if {$x < $tile_west} {
     return [expr {$y >= $channel_y ? "west_north" : "west_south"}]
@@ -186,6 +196,10 @@ proc region_of {iterm} {
       }
     }
     return east_$band
+  } elseif {$y < $tile_south} {
+    return south_[nearest_column $iterm $columns]
+  } elseif {$y > $tile_north} {
+    return north_[nearest_column $iterm $columns]
   }
   return [nearest_column $iterm $columns]
 }
@@ -205,6 +219,7 @@ foreach iterm $gate_pins {
 # stage early, because each gate has a tree of its own below it. The channel roots hang on the branch above their
 # tap, the first column's too. On the west buffer the first column's lane registers shared only two trunk stages with
 # the channels that they feed in the far column, and the rest of the trunk then counted against them under OCV.
+# A strip root hangs on the same branch as its column's channel roots, since the job control drives the feed.
 set corner_stage [lindex [lsort -real -index 0 [lmap stage $trunk_stages {
   lassign $stage x y net
   list [expr {abs($x - $trunk_x) + abs($y - $channel_y)}] $net
@@ -251,7 +266,7 @@ dict for {key pins} $region_pins {
   } elseif {[string match east* $region]} {
     set feed $east_feed
   } else {
-    set feed [dict get $branch_nets $region]
+    set feed [dict get $branch_nets [lindex [split $region _] end]]
   }
   lassign [mean_location $pins] x y
   set name clock_${kind}_$region
