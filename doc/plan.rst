@@ -448,6 +448,9 @@ gates:
 - The feed stages beside each tile column, the first included: the branch above that column's tap. Hung on the
   west buffer, the first column's lane registers shared only two trunk stages with the far column's channels that
   they feed, and the derate on the rest cost the top's worst setup path about 50 ps.
+- The job control in the strip south of the tiles, and any registers north of them: a root of their own per column,
+  on the same branch as that column's channel roots. Sharing the channel root, the job control drew that root's tree
+  below the tiles and back, and its channel leaves, 60 ps later than any other group, set the padding target of all.
 
 Every clock gate is an ICGx5 and drives its registers through a tree of its own: the registers are split four ways
 along the longer side of their box until a group holds at most 16, and each group gets a BUFx12f at its centre. The
@@ -529,7 +532,9 @@ functional SDC, so only a repair under the shift constraints buffers it. The kit
 at 0, so the top's functional repairs leave the SI pins out and the shift repair fixes the chains' hold at 15 ps. The
 top's hold repairs, and only they, may use the kit's delay cells (``HB1xp67`` to ``HB4xp67``), so that one cell takes
 the place of a chain of buffers; a second pass in buffers mends an endpoint whose setup slack can't take a delay
-cell. Scan ports are
+cell, and every path from an input port. A delay cell costs about three times its fast-corner delay at SS and a
+buffer about twice, and a port's budget counts from the mean clock arrival, which flat timing takes over the tiles'
+registers as well. Scan ports are
 declared in the RTL with outputs tied low, so that the tile's LEF, Liberty and RTL agree.
 
 Verification
