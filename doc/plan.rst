@@ -449,8 +449,11 @@ gates:
   west buffer, the first column's lane registers shared only two trunk stages with the far column's channels that
   they feed, and the derate on the rest cost the top's worst setup path about 50 ps.
 - The job control in the strip south of the tiles, and any registers north of them: a root of their own per column,
-  on the same branch as that column's channel roots. Sharing the channel root, the job control drew that root's tree
-  below the tiles and back, and its channel leaves, 60 ps later than any other group, set the padding target of all.
+  on the first trunk stage beside the pins, padded up like the ``cfg_clk`` root. START, WIDTH and HEIGHT cross from
+  ``u_cfg_regs`` into ``u_job_control``, and with both trees made of pads ahead of a short tree the two ends scale
+  alike from SS to FF, so a crossing's hold padding at FF does not eat its setup at SS. Sharing the first column's
+  channel root, the job control drew that root's tree below the tiles and back, and its channel leaves, 60 ps later
+  than any other group, set the padding target of all.
 
 Every clock gate is an ICGx5 and drives its registers through a tree of its own: the registers are split four ways
 along the longer side of their box until a group holds at most 16, and each group gets a BUFx12f at its centre. The

@@ -168,7 +168,8 @@ foreach iterm $tile_pins {
 # the merge, the farthest from the pin, one for each quarter of its height to keep its trees shallow. The roots stand
 # at the centre of their sinks. Registers in the strips south or north of the tiles take roots of their own by column:
 # in run N the job control shared its column's channel root, whose tree then ran from the channel to below the tiles
-# and back, and whose channel leaves, at 634.9 ps, set the tree step's target for every other unit.
+# and back, and whose channel leaves, at 634.9 ps, set the tree step's target for every other unit (581.0 ps with the
+# strip root on the same placement).
 set east_bands 4
 set east_edges {}
 set east_heights [lsort -real [lmap iterm [concat $register_pins $gate_pins] {
@@ -219,7 +220,12 @@ foreach iterm $gate_pins {
 # stage early, because each gate has a tree of its own below it. The channel roots hang on the branch above their
 # tap, the first column's too. On the west buffer the first column's lane registers shared only two trunk stages with
 # the channels that they feed in the far column, and the rest of the trunk then counted against them under OCV.
-# A strip root hangs on the same branch as its column's channel roots, since the job control drives the feed.
+# A strip root hangs on the first trunk stage, beside the pins, and is padded up like the cfg_clk root there. START,
+# WIDTH and HEIGHT cross from u_cfg_regs into u_job_control, and with both trees made of pads ahead of a short tree
+# the two ends scale alike between corners. Hung on its column's branch, behind the trunk's wire, the
+# job control clocked 55 ps after u_cfg_regs at FF and 33 ps before them at SS on run N's placement, so each
+# crossing's hold padding at FF stood in its setup at SS; from the first stage it clocked 4 to 16 ps after them at FF
+# and 16 ps before to 3 ps after them at SS.
 set corner_stage [lindex [lsort -real -index 0 [lmap stage $trunk_stages {
   lassign $stage x y net
   list [expr {abs($x - $trunk_x) + abs($y - $channel_y)}] $net
@@ -265,6 +271,8 @@ dict for {key pins} $region_pins {
     set feed $east_gate_feed
   } elseif {[string match east* $region]} {
     set feed $east_feed
+  } elseif {[string match south* $region] || [string match north* $region]} {
+    set feed [lindex $trunk_stages 0 2]
   } else {
     set feed [dict get $branch_nets [lindex [split $region _] end]]
   }
