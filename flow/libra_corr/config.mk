@@ -91,6 +91,10 @@ export CLOCK_BALANCE_SKEW = 80
 export CLOCK_BALANCE_PORT_SKEW = 40
 # The ECO stage's hold repair margin in ps, in both modes (see eco.tcl).
 export ECO_HOLD_SLACK_MARGIN = 10
+# The ECO stage's setup repair margin in ps at SS. Run N's repair ended at +6.3 ps on its estimate, and the extraction
+# of the rerouted database read -3.7 ps on the far column's feed paths, a move of 10.0 ps. Run P's stage read +5.7 ps
+# after its clock balance, over the 5 ps that it repaired to before, and so repaired no setup.
+export ECO_SETUP_SLACK_MARGIN = 15
 # The ECO stage's slew limit in ps on every pin, the tiles' and SRAMs' inputs among them (see eco.tcl).
 export ECO_SLEW_LIMIT = 300
 # The threshold-voltage swap stage (eco_vt.tcl) mends pins over this slew in ps, against the library's 320 ps.

@@ -82,7 +82,7 @@ report_eco "after clock balance"
 # pin sees the wire's slew (run J: 525 ps at tile[1].u_tile/scan_in[0], seven tile pins over 320 ps).
 set_max_transition $::env(ECO_SLEW_LIMIT) [current_design]
 repair_design -verbose
-repair_timing -setup -setup_margin 5 -verbose
+repair_timing -setup -setup_margin $::env(ECO_SETUP_SLACK_MARGIN) -verbose
 with_hold_delay_cells {repair_timing -hold -hold_margin $::env(ECO_HOLD_SLACK_MARGIN) -verbose}
 
 read_shift_sdc $::env(SHIFT_SDC)
