@@ -174,7 +174,10 @@ The latest review of the implementation listed five findings. Each is given belo
        buffers formed 9,003 chains. Every margin is kept. Run L, a ``--record`` run from run K's placement, passes
        sign-off at both levels with 8,114 hold cells (828.1 um2 against 1,010.9), 9,130.5 um2 of cell area, 176.57 mW
        and setup +17.5 ps (run record "Run L: the kit's delay cells for hold repair, and the DRC draws on release
-       1.2"). The aim is met there; the finding closes with a clean release run of main.
+       1.2"). The aim is met there; the finding closes with a clean release run of main. With the ports' paths left
+       to buffers in hold repair, run P of main holds 10,550 (3,199 from or to a top port, against 1,177 in run N),
+       still under the aim, but fails sign-off on clock slew (run record "Runs O and P: the job control's own clock
+       root, and port paths held with buffers").
      - open
    * - IR5
      - ``warp_in`` and ``frame1_in`` are two copies of one stream input that differ only in the row length.

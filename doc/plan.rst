@@ -575,7 +575,7 @@ cost beat of every tile with the reference model's cases in ``tests/cases/``. It
 Halo beats in every case carry non-zero data, so a block that stored them would fail.
 
 Sign-off's mutation check catches 27 of 30 mutants over all modules and 19 of 20 in control logic, and the runs cover
-every RTL line and branch. We read each survivor, and none can change a port:
+every RTL line and branch. Each survivor was read, and none can change a port:
 
 - ``count > 1`` in a cost FIFO with bit 0 of the count stuck at 0. Bit 0 cannot change the comparison.
 - ``ring_rows_written`` not cleared by ``job_start``. It is reloaded every cycle from a row count that the same

@@ -362,3 +362,29 @@ tile's database of that time, so they are estimates until the tile is routed.
      - 0 (519 windows)
      - 9,223 (top's own cells), 8,762 hold cells
      - ``17_ring_mend_and_pin_skew.rst``
+   * - run O: the same command with the job control's own clock root on its column's branch and the port paths
+       held with buffers, from run M's tile and top placement
+     - top
+     - 516c8c5
+     - stopped two minutes into detailed routing (tile: PASS, 28 checks); global route: overflow 0, 975,829 um, setup
+       -103.2 ps before repair on a crossing, +23.0 ps after
+     - not run
+     - not run
+     - not run
+     - 0
+     - not run
+     - top: 10,873 hold cells after global route
+     - ``18_strip_root_and_port_hold.rst``
+   * - run P: the same command with the job control's root on the first trunk stage, given again on b826b1b (ECO
+       setup margin 15 ps) from its routed database
+     - both
+     - 8101ed2, b826b1b
+     - GDS, full sign-off (tile PASS, 28 checks; top FAIL, clock slew at TT 65.2 ps at 6 pins, and the record
+       check on wire length, +2.9%), own checks 10 of 11 (flat timing at SS: setup -7.3 ps on one port path)
+     - +12.9
+     - 0
+     - +7.2 at FF, +5.4 at SS (sign-off)
+     - 0
+     - 0 (519 windows)
+     - 9,297 (top's own cells), 10,550 hold cells
+     - ``18_strip_root_and_port_hold.rst``

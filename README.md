@@ -54,13 +54,29 @@ now give the SoC. Commits `2ebe233` and `54461c5` mend two faults of the top's t
 showed: a register on a branching tree net was padded ahead of the whole branch (skew 188.7 ps at the tree step, 68.2
 ps with the mend), and the clock pads' nets kept the trunk's non-default rule, which global routing could not fit
 between the SRAM columns. Run N (run record "Runs M and N: the frame-2 ring mend and the skew between the clock
-pins"), `make -k -j2 signoff NUM_CORES=12 SIGNOFF_FLAGS=--release` of `54461c5` begun from the tile and top placement
-of run M (which started from an empty build folder and was stopped in global routing), laid main out to GDS. The tile
-passes sign-off (28 checks). The top does not: setup at SS misses by 3.7 ps on two far-column feed paths, and flat
-timing at SS misses setup by 11.6 ps at a warp input port and 9.4 ps on a crossing into `cfg_clk`, with the latest
-`clk` register at 602.9 ps against the 595 ps insertion limit. Main therefore has no signed-off layout and no hand-off
-views. `make ci` passes from a fresh clone of `54461c5` with an empty HOME: 7 passed, 0 failed, 17.5 minutes at
-`NUM_CORES=3`.
+pins") laid that commit out to GDS and missed sign-off at the top by 3.7 ps of setup, and flat timing by the core
+clock's insertion (602.9 ps) and by two port paths. Three more flow changes followed (run record "Runs O and P: the
+job control's own clock root, and port paths held with buffers"): the job control in the strip south of the tiles
+gets a clock root of its own on the first trunk stage, beside the pins (`516c8c5`, `8101ed2`), which lowers the tree
+step's target from 634.9 to 581.0 ps and puts both ends of the crossings between `cfg_clk` and `clk` on trees of
+pads; the delay-cell pass of hold repair leaves the paths from the input ports to the buffer pass (`516c8c5`); and
+the ECO stage repairs setup to 15 ps instead of 5 ps (`b826b1b`). Run P, `make -k -j2 signoff NUM_CORES=12
+SIGNOFF_FLAGS=--release` of `8101ed2` begun from run M's tile and top placement, stopped ahead of the ECO stage's
+reroute and given again on `b826b1b` from the routed database, gives:
+
+- `corr_tile`: SIGNOFF PASS, 28 checks.
+- `libra_corr`: SIGNOFF FAIL on two checks. `clocks`: 6 of 13,750 clock pins have 65.2 ps of slew at TT against
+  60 ps, all on one leaf of the first column's channel tree, which drives 30 `u_cost_merge/queue[0]` registers over
+  70.6 x 48.1 um. `record`: the top's wire is 2.9% longer than run L's in `runs/signoff.csv`,
+  against 2% allowed. The other 28 checks pass, DRC (0 judged markers) and LVS among them. Setup is +12.9 ps at SS,
+  hold +5.4 ps at SS and +7.2 ps at FF, and the top carries 10,550 hold cells.
+- Own checks: 10 of 11. Flat timing misses setup at SS by 7.3 ps on one port path, `s_frame1_tvalid` to
+  `u_frame1_in/beats_left[4]`, through a delay cell that a path inside the top asked for at the same flop. Flat
+  insertion is 480.8 to 553.2 ps (skew 72.4 ps) at SS, within 595 and 100 ps, and the crossings' worst setup at SS is
+  +3.5 ps (`clk` to `cfg_clk`) and +133.7 ps (`cfg_clk` to `clk`).
+
+Main therefore still has no signed-off layout and no hand-off views. `make ci` passes from a fresh clone of
+`b826b1b` with an empty HOME: 7 passed, 0 failed, 20 minutes at `NUM_CORES=3`.
 
 Release 1.1.1 stays at its tag `v1.1.1`. Its flat timing, read again with the flat slew check of this release, has
 five pins inside tiles over the library's 320 ps slew limit (416.0 ps worst, at a tile's `scan_in` input buffer),
@@ -99,11 +115,13 @@ The RTL is frozen at commit `052556e`, the frame-2 ring mend, whose reason is th
 testbench's run `partial` (it was frozen at `8969139` before). A later RTL change needs a reason from a report, a
 review or a failing test.
 
-Open on main: no layout of the frame-2 ring mend and the pin-skew constraints passes sign-off yet. Run N misses setup
-at SS by 3.7 ps (sign-off) and 11.6 ps (flat), a crossing into `cfg_clk` by 9.4 ps at SS (flat), and the core clock's
-insertion limit by 7.9 ps (flat). Its record gives the causes that were traced and the next changes. Once a run of
-main passes, its record gives the crossings' own worst setup and hold at SS and FF, and the figures in this README,
-the picture and the hand-off views move to it. Until then they stay release 1.2's.
+Open on main: no layout of the frame-2 ring mend and the pin-skew constraints passes sign-off yet. Run P misses the
+clock-slew limit at TT on one leaf (65.2 ps against 60 ps at 6 pins), flat setup at SS on one port path (-7.3 ps),
+and the record check on wire length (887,167 um, 2.9% over run L's figure; `runs/signoff.csv` is renewed only from a
+run that passes). Its record gives both causes and the next changes, which were not tried: split a leaf of the tree builder's whose
+registers spread wider than its clustering diameter of 60 um, as the gated groups are split, and leave every flop
+that an input port reaches out of the delay-cell pass, not only the port's own paths. Once a run of main passes, the
+figures in this README, the picture and the hand-off views move to it. Until then they stay release 1.2's.
 
 Release 1.2 carries the frame-2 ring fault: it computes wrong costs for some images whose height has `H mod 8` of 1
 to 3 and which span two or more stripes (for example width 96 and height 17), and its crossings between the clock
@@ -128,7 +146,8 @@ Known weaknesses:
   over 320 ps (design review, finding IR6).
 - Release 1.2's top carries 13,867 hold buffers (design review, finding IR4): 7,547 on scan hops, 3,258 behind the
   stream input ports and 2,629 on functional paths inside the top. On main the top's hold repairs use delay cells, and
-  run L has 8,114 (5,513 on scan hops, 1,078 behind the input ports, 1,300 functional inside the top). The tile keeps
+  run L has 8,114 (5,513 on scan hops, 1,078 behind the input ports, 1,300 functional inside the top). With the ports' paths left to buffers, run P has 10,550 (5,266 on scan hops, 3,199 from or to a top port, 1,850
+  functional inside the top). The tile keeps
   its 1,640 (969 on scan hops), since the scoping saved only 17 there; delay cells were not tried in the tile.
 - The top's Liberty views model each output's own wire as part of the outside load, so `m_cost_tvalid` reads about
   11 ps early in clock-to-output at SS against the block's own timing.
