@@ -13,6 +13,18 @@
 # at SS and a BUFx2 about twice, and a port's budget counts from the mean clock arrival, which flat timing takes over
 # the tiles' registers as well and finds later than the top's own. In run N three HB4xp67 cells behind s_warp_tdata[3]
 # added 393 ps at SS, flat timing read that path at -11.6 ps, and the final database held it at +121.6 ps of hold at FF.
+# Every endpoint that an input port reaches is left to the buffer pass as well, since a delay cell placed there for a
+# path inside the level also lies on the port's path. In run P one HB4xp67 at u_frame1_in/beats_left[4]/D, placed for
+# a path inside the top, gave flat timing -7.3 ps of setup at SS from s_frame1_tvalid.
+proc port_endpoints {} {
+  set endpoints {}
+  foreach path_end [find_timing_paths -from [all_inputs -no_clocks] -path_delay min -group_path_count 1000000 \
+                      -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    lappend endpoints [get_property $path_end endpoint]
+  }
+  return [lsort -unique $endpoints]
+}
+
 proc with_hold_delay_cells {command} {
   if {![info exists ::env(HOLD_DELAY_CELLS)] || [string trim $::env(HOLD_DELAY_CELLS)] eq ""} {
     return [uplevel 1 $command]
@@ -24,9 +36,18 @@ proc with_hold_delay_cells {command} {
   puts "hold cells: [llength $cells] delay cells freed for the hold repair"
   unset_dont_use $cells
   set inputs [all_inputs -no_clocks]
+  set endpoints [port_endpoints]
+  puts "hold cells: the paths from [llength $inputs] input ports and to the [llength $endpoints] endpoints that they\
+    reach are left to the buffer pass"
   set_false_path -hold -from $inputs
+  if {[llength $endpoints]} {
+    set_false_path -hold -to $endpoints
+  }
   set status [catch {uplevel 1 $command} result options]
   unset_path_exceptions -hold -from $inputs
+  if {[llength $endpoints]} {
+    unset_path_exceptions -hold -to $endpoints
+  }
   set_dont_use $cells
   if {$status != 0} {
     return -options $options $result

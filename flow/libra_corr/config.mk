@@ -60,6 +60,9 @@ export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 30 -sink_cluster
                   -macro_clustering_size 12 -macro_clustering_max_diameter 60 \
                   -root_buf BUFx24_ASAP7_75t_SL -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 export TILE_CLOCK_CAP = 150
+# A leaf whose registers read more than this clock slew (ps) on the slow corner's placement estimate is split in two
+# (post_cts.tcl). The sign-off limit is 60 ps at TT, and the routed slew of a leaf ran up to 1.17 times the estimate.
+export CLOCK_LEAF_SLEW = 45
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/libra_corr/post_cts.tcl
 export BLOCK_SDC = $(SDC_FILE)

@@ -45,6 +45,98 @@ proc pin_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
+# LEAF SPLIT
+# The tree builder's clusters are not held to its 60 um diameter. In run P one leaf buffer drove 30 registers over
+# 70.6 x 48.1 um, and six of them read 65.2 ps of clock slew at TT in sign-off against 60. That leaf read 60.4 ps on the
+# slow corner's placement estimate here, and no other leaf over 47.0 ps. The routed TT slew of a leaf ran up to 1.17
+# times this estimate, so a leaf over CLOCK_LEAF_SLEW (45 ps) on the estimate is split in two at the widest gap
+# between its registers, as the gated groups are. The part that holds the register of the worst slew gets a buffer of
+# the same kind at its centre, fed from the net above, and the leaf buffer keeps the other: a far register's slew
+# comes from the wire to it, not from the load. Up to three rounds, since a part may need splitting again. The
+# padding below then balances the new leaves with the rest.
+proc plain_leaf_nets {} {
+  set nets {}
+  foreach root $::clock_local_roots {
+    if {[string match clock_registers_* $root]} {
+      foreach net [tree_nets [[ord::get_db_block] findNet $root]] {
+        foreach iterm [$net getITerms] {
+          if {[is_register_clock $iterm]} {
+            lappend nets $net
+            break
+          }
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+set_propagated_clock [all_clocks]
+set leaf_splits 0
+# Buffers and connections made in the database reach the timing graph only when it is told that the network changed:
+# without that, on run P's tree a moved register kept its old slew of 60.4 ps and the new buffer read 0 ps of delay.
+for {set round 0} {$round < 3} {incr round} {
+  sta::network_changed_non_sdc
+  estimate_parasitics -placement
+  set split_nets {}
+  foreach net [plain_leaf_nets] {
+    set registers {}
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {[is_register_clock $iterm]} {
+        lappend registers $iterm
+        set slew [get_property [get_pins [pin_name $iterm]] slew_max]
+        if {$slew > $worst} {
+          set worst $slew
+          set worst_register $iterm
+        }
+      }
+    }
+    if {$worst > $::env(CLOCK_LEAF_SLEW) && [llength $registers] > 1} {
+      lappend split_nets [list $net $registers $worst $worst_register]
+    }
+  }
+  if {![llength $split_nets]} {
+    break
+  }
+  foreach entry $split_nets {
+    lassign $entry net registers worst worst_register
+    set driver [[$net getFirstOutput] getInst]
+    foreach part [split_at_gap $registers] {
+      if {$worst_register in $part} {
+        set far $part
+      }
+    }
+    lassign [mean_location $far] far_x far_y
+    set name clock_leaf_split_$leaf_splits
+    set buffer [odb::dbInst_create $block [$driver getMaster] ${name}_buffer]
+    $buffer setLocation [ord::microns_to_dbu $far_x] [ord::microns_to_dbu $far_y]
+    $buffer setPlacementStatus PLACED
+    clock_net $name
+    connect_pin [get_nets $name] [get_pins ${name}_buffer/Y]
+    connect_pin [get_nets [[[$driver findITerm A] getNet] getName]] [get_pins ${name}_buffer/A]
+    foreach iterm $far {
+      set pin [get_pins [pin_name $iterm]]
+      disconnect_pin [get_nets [$net getName]] $pin
+      connect_pin [get_nets $name] $pin
+    }
+    incr leaf_splits
+    puts "clock tree: [$net getName] at [format %.1f $worst] ps of clock slew, [llength $far] of its\
+      [llength $registers] registers moved to $name at ([format %.1f $far_x], [format %.1f $far_y]) um"
+  }
+}
+sta::network_changed_non_sdc
+estimate_parasitics -placement
+set worst 0.0
+foreach net [plain_leaf_nets] {
+  foreach iterm [$net getITerms] {
+    if {[is_register_clock $iterm]} {
+      set worst [expr {max($worst, [get_property [get_pins [pin_name $iterm]] slew_max])}]
+    }
+  }
+}
+puts "clock tree: $leaf_splits leaves split, worst leaf clock slew [format %.1f $worst] ps on the estimate"
+
 # SRAM CLOCK PINS
 # Each SRAM gets a buffer beside its clock pin, fed from the net above the leaf of the nearest plain register tree.
 # It is padded below like the registers, but to arrive 60 ps ahead of them, which covers the SRAM's 58 ps hold on
@@ -124,7 +216,9 @@ set tile_insertion [expr {($tile_min + $tile_max) / 2}]
 # BALANCE
 # Every register of the top is brought to the mean arrival of the tiles' registers, the tiles' own tree counted from
 # their clock pins. The pads go ahead of each clock gate and each leaf buffer of the plain trees, because the gated
-# trees differ in depth by up to 35 ps and the tree builder does not balance them against each other.
+# trees differ in depth by up to 35 ps and the tree builder does not balance them against each other. The SRAMs'
+# buffers were made in the database, so the timing graph is told of them first (see LEAF SPLIT).
+sta::network_changed_non_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
