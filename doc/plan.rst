@@ -461,7 +461,11 @@ flow's tree builder gave each group of 48 merge registers, which lie within 60 u
 is split once more, in two at the widest gap between its registers, when its centre lies on a macro or one of its
 registers is more than 30 um from the centre: the feeder's lane registers lie on both sides of the east SRAM column,
 and one such group had its buffer legalised beside the SRAM, 40 um from half of its registers, whose clock slew was
-then 180 ps at TT. Each plain root gets a tree from the tree builder. Pads of BUFx2 are then placed, first ahead of
+then 180 ps at TT. Each plain root gets a tree from the tree builder. The builder does not hold its clusters to its
+60 um diameter, so a leaf whose registers read more than 45 ps of clock slew on the slow corner's placement estimate
+is split at the widest gap between its registers, and the part with the worst register gets a buffer of the leaf's
+kind at its centre, fed from the net above; the limit is 60 ps at TT, and a leaf's routed slew at TT has come out up
+to 1.17 times that estimate. Pads of BUFx2 are then placed, first ahead of
 each root in up to three rounds and then ahead of each gate and each leaf buffer, to bring every group to the mean
 arrival of the tiles' registers or the latest group, whichever is later. A register that the tree builder hangs on
 a net which also feeds buffers or gates further down is padded at its own clock pin, since a pad ahead of that net's
@@ -535,7 +539,8 @@ functional SDC, so only a repair under the shift constraints buffers it. The kit
 at 0, so the top's functional repairs leave the SI pins out and the shift repair fixes the chains' hold at 15 ps. The
 top's hold repairs, and only they, may use the kit's delay cells (``HB1xp67`` to ``HB4xp67``), so that one cell takes
 the place of a chain of buffers; a second pass in buffers mends an endpoint whose setup slack can't take a delay
-cell, and every path from an input port. A delay cell costs about three times its fast-corner delay at SS and a
+cell, every path from an input port, and every path into a flop that an input port reaches, since a delay cell
+placed there for a path inside the top lies on the port's path as well. A delay cell costs about three times its fast-corner delay at SS and a
 buffer about twice, and a port's budget counts from the mean clock arrival, which flat timing takes over the tiles'
 registers as well. Scan ports are
 declared in the RTL with outputs tied low, so that the tile's LEF, Liberty and RTL agree.
