@@ -177,7 +177,9 @@ The latest review of the implementation listed five findings. Each is given belo
        1.2"). The aim is met there; the finding closes with a clean release run of main. With the ports' paths left
        to buffers in hold repair, run P of main holds 10,550 (3,199 from or to a top port, against 1,177 in run N),
        still under the aim, but fails sign-off on clock slew (run record "Runs O and P: the job control's own clock
-       root, and port paths held with buffers").
+       root, and port paths held with buffers"). Run Q holds 10,668 (3,230 from or to a top port) and fails sign-off
+       by 2.0 ps of setup and one pin's slew (run record "Run Q: the tree step's leaf split, and the endpoints that
+       input ports reach held with buffers").
      - open
    * - IR5
      - ``warp_in`` and ``frame1_in`` are two copies of one stream input that differ only in the row length.

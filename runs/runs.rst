@@ -388,3 +388,16 @@ tile's database of that time, so they are estimates until the tile is routed.
      - 0 (519 windows)
      - 9,297 (top's own cells), 10,550 hold cells
      - ``18_strip_root_and_port_hold.rst``
+   * - run Q: ``make -k -j2 signoff NUM_CORES=12 SIGNOFF_FLAGS=--record`` with the tree step's leaf split and the
+       endpoints that input ports reach held with buffers, from run M's tile and top placement
+     - both
+     - 9781477
+     - GDS, full sign-off (tile PASS, 27 checks, record written; top FAIL, setup -2.0 ps at SS on one path and one pin
+       at 338.1 ps of slew, both moved over the ECO stage's reroute; clock slew passes), own checks 9 of 11 (flat timing at SS: the same two items)
+     - -2.0
+     - -2.0
+     - +8.4 at FF, +7.3 at SS (swap stage's extraction)
+     - 0
+     - 0 (519 windows)
+     - 9,299 (top's own cells), 10,668 hold cells
+     - ``19_leaf_split_and_port_endpoints.rst``

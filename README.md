@@ -60,23 +60,33 @@ job control's own clock root, and port paths held with buffers"): the job contro
 gets a clock root of its own on the first trunk stage, beside the pins (`516c8c5`, `8101ed2`), which lowers the tree
 step's target from 634.9 to 581.0 ps and puts both ends of the crossings between `cfg_clk` and `clk` on trees of
 pads; the delay-cell pass of hold repair leaves the paths from the input ports to the buffer pass (`516c8c5`); and
-the ECO stage repairs setup to 15 ps instead of 5 ps (`b826b1b`). Run P, `make -k -j2 signoff NUM_CORES=12
-SIGNOFF_FLAGS=--release` of `8101ed2` begun from run M's tile and top placement, stopped ahead of the ECO stage's
-reroute and given again on `b826b1b` from the routed database, gives:
+the ECO stage repairs setup to 15 ps instead of 5 ps (`b826b1b`). Run P, the layout of those commits
+(`corr_tile` PASS; `libra_corr` FAIL on clock slew at TT, 65.2 ps at the far corner of one leaf of 30 registers over
+70.6 x 48.1 um, and on the record check, its wire 2.9% over run L's; flat setup at SS -7.3 ps on one port path through
+a delay cell), led to two more changes in `9781477`: the tree step splits a leaf whose registers read
+more than 45 ps of clock slew on its estimate, and the delay-cell pass of hold repair leaves every endpoint that an
+input port reaches to the buffer pass as well. Run Q (run record "Run Q: the tree step's leaf split, and the
+endpoints that input ports reach held with buffers"), `make -k -j2 signoff NUM_CORES=12 SIGNOFF_FLAGS=--record` of
+`9781477` begun from run M's tile and top placement, gives:
 
-- `corr_tile`: SIGNOFF PASS, 28 checks.
-- `libra_corr`: SIGNOFF FAIL on two checks. `clocks`: 6 of 13,750 clock pins have 65.2 ps of slew at TT against
-  60 ps, all on one leaf of the first column's channel tree, which drives 30 `u_cost_merge/queue[0]` registers over
-  70.6 x 48.1 um. `record`: the top's wire is 2.9% longer than run L's in `runs/signoff.csv`,
-  against 2% allowed. The other 28 checks pass, DRC (0 judged markers) and LVS among them. Setup is +12.9 ps at SS,
-  hold +5.4 ps at SS and +7.2 ps at FF, and the top carries 10,550 hold cells.
-- Own checks: 10 of 11. Flat timing misses setup at SS by 7.3 ps on one port path, `s_frame1_tvalid` to
-  `u_frame1_in/beats_left[4]`, through a delay cell that a path inside the top asked for at the same flop. Flat
-  insertion is 480.8 to 553.2 ps (skew 72.4 ps) at SS, within 595 and 100 ps, and the crossings' worst setup at SS is
-  +3.5 ps (`clk` to `cfg_clk`) and +133.7 ps (`cfg_clk` to `clk`).
+- `corr_tile`: SIGNOFF PASS, 27 checks (the record written, not compared).
+- `libra_corr`: SIGNOFF FAIL on two checks. `slack`: setup at SS is -2.0 ps at one endpoint of the far column's feed,
+  `u_feeder/lane_registers[3].beat_index[1]` to `u_feeder/channel[7].u_channel/beat_f2[63]`. `electrical`: one pin,
+  `u_cost_merge/place13403/A`, at 338.1 ps of slew at SS against 320 ps. Both moved over the ECO stage's full reroute:
+  the path from +23.8 ps or more on the stage's estimate, the pin from 297.2 ps, under the stage's 300 ps limit.
+  `clocks` passes: the tree step split three leaves, and no clock pin is over 60 ps at TT (worst 56.1 ps).
+  The other 27 checks pass, DRC (0 judged markers) and LVS among them. Hold is +6.1 ps at SS and
+  +8.4 ps at FF, port skew 42.8 ps, static drop 1.75%, 177.31 mW, and the top carries 10,668 hold cells (3,230 from or
+  to a top port).
+- Own checks: 9 of 11. Flat timing at SS fails in both modes on the two items that sign-off fails (setup -2.0 ps in the
+  functional mode at the same endpoint, and the same pin's slew), and passes at FF. The port path that failed in run
+  P is no longer among the failing paths. Flat insertion is 481.0 to 553.3 ps (skew 72.3 ps) at SS, and the
+  crossings' worst setup and hold at SS are +4.8 and +66.7 ps (`clk` to `cfg_clk`) and +150.4 and +156.9 ps
+  (`cfg_clk` to `clk`); at FF +134.2 and +13.8 ps, and +554.4 and +36.6 ps. The scan shift (33 of 33 chains, and the
+  tile's 4 of 4), the four-state check, both floorplan checks and the SLVT share (top 8.8%, tile 20.8%) pass.
 
 Main therefore still has no signed-off layout and no hand-off views. `make ci` passes from a fresh clone of
-`b826b1b` with an empty HOME: 7 passed, 0 failed, 20 minutes at `NUM_CORES=3`.
+`037940b` (the flow of `9781477` and the plan) with an empty HOME: 7 passed, 0 failed, 25 minutes at `NUM_CORES=3`.
 
 Release 1.1.1 stays at its tag `v1.1.1`. Its flat timing, read again with the flat slew check of this release, has
 five pins inside tiles over the library's 320 ps slew limit (416.0 ps worst, at a tile's `scan_in` input buffer),
@@ -115,13 +125,16 @@ The RTL is frozen at commit `052556e`, the frame-2 ring mend, whose reason is th
 testbench's run `partial` (it was frozen at `8969139` before). A later RTL change needs a reason from a report, a
 review or a failing test.
 
-Open on main: no layout of the frame-2 ring mend and the pin-skew constraints passes sign-off yet. Run P misses the
-clock-slew limit at TT on one leaf (65.2 ps against 60 ps at 6 pins), flat setup at SS on one port path (-7.3 ps),
-and the record check on wire length (887,167 um, 2.9% over run L's figure; `runs/signoff.csv` is renewed only from a
-run that passes). Its record gives both causes and the next changes, which were not tried: split a leaf of the tree builder's whose
-registers spread wider than its clustering diameter of 60 um, as the gated groups are split, and leave every flop
-that an input port reaches out of the delay-cell pass, not only the port's own paths. Once a run of main passes, the
-figures in this README, the picture and the hand-off views move to it. Until then they stay release 1.2's.
+Open on main: no layout of the frame-2 ring mend and the pin-skew constraints passes sign-off yet. Run Q misses
+setup at SS by 2.0 ps on one path and the slew limit at one pin (338.1 ps against 320 ps); both moved over the ECO
+stage's full reroute, by 25.8 ps of setup and 40.9 ps of slew, more than the stage's 15 ps setup margin and its
+300 ps slew limit allow for. Its record gives the causes and the next changes, which were not tried: a second
+repair on the extraction of the rerouted database that changes no wire (the swap stage's flavour swaps, on setup as
+well as slew), repair margins in the ECO stage that cover such a move, and a port pass that does not pad the launch
+side of the top's worst path (its pad ahead of the feeder's lane registers cost that path 18.0 ps).
+`runs/signoff.csv` still holds run L's figures: run Q wrote its own, but the file is renewed only from a run that
+passes. Once a run of main passes, the figures in this README, the picture and the hand-off views move to it. Until
+then they stay release 1.2's.
 
 Release 1.2 carries the frame-2 ring fault: it computes wrong costs for some images whose height has `H mod 8` of 1
 to 3 and which span two or more stripes (for example width 96 and height 17), and its crossings between the clock
@@ -138,8 +151,10 @@ Known weaknesses:
 
 - The installed router does not route an ECO incrementally, so the ECO stage removes every signal wire once anything
   has changed and routes the design again (50 minutes in run K). A wire can then come out longer than the one that
-  the repair read, so the repair keeps a 10 ps hold margin and a 300 ps slew limit; the threshold-voltage swap after
-  it mends a pin over 310 ps only where a faster flavour of the driver exists, and otherwise lists the pin.
+  the repair read, so the repair keeps a 10 ps hold margin, a 15 ps setup margin and a 300 ps slew limit; the
+  threshold-voltage swap after it mends a pin over 310 ps only where a faster flavour of the driver exists, and
+  otherwise lists the pin. The move has been 1.7 to 25.8 ps of setup at SS over the reroute (runs N, P and Q), and
+  40.9 ps of slew at one pin in run Q.
 - The tiles' timing views carry no slew limit on their inputs, so sign-off at the top does not judge the slew that a
   tile's input cell sees through the top's wire. The ECO stage's repair sets its own limit on those pins, and flat
   timing (an own check) holds every pin of both levels to its library's limit. Release 1.1.1 had five such pins
@@ -147,7 +162,7 @@ Known weaknesses:
 - Release 1.2's top carries 13,867 hold buffers (design review, finding IR4): 7,547 on scan hops, 3,258 behind the
   stream input ports and 2,629 on functional paths inside the top. On main the top's hold repairs use delay cells, and
   run L has 8,114 (5,513 on scan hops, 1,078 behind the input ports, 1,300 functional inside the top). With the ports' paths left to buffers, run P has 10,550 (5,266 on scan hops, 3,199 from or to a top port, 1,850
-  functional inside the top). The tile keeps
+  functional inside the top), and run Q 10,668 (3,230 from or to a top port, 1,934 functional inside the top). The tile keeps
   its 1,640 (969 on scan hops), since the scoping saved only 17 there; delay cells were not tried in the tile.
 - The top's Liberty views model each output's own wire as part of the outside load, so `m_cost_tvalid` reads about
   11 ps early in clock-to-output at SS against the block's own timing.
